@@ -29,7 +29,7 @@ export DESIGN NUM_STAGES THREADS BUILD RTL
 
 OPENROAD   := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: all synth synth-sweep floorplan pdn global-place place cts global-route route views ci-place \
+.PHONY: all synth synth-sweep floorplan pdn global-place place cts global-route route final publish views ci-place \
         check-place check-floorplan check-floorplan-bad test-checks image clean FORCE
 
 all: place
@@ -150,6 +150,23 @@ global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_route.odb
 
 # ============================================================================
+# Final database and GDS
+# ============================================================================
+
+$(BUILD)/final.key: $(BUILD)/5_2_route.odb flow/lib/final.tcl flow/lib/gds.sh $(SETUP) FORCE
+	$(call stage_key,)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.key
+	$(call run,6_final,$(OPENROAD) flow/lib/final.tcl)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(call run,6_gds,bash flow/lib/gds.sh $(DESIGN) $(BUILD)/6_final.def $@ $(BUILD)/gds)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+# ============================================================================
 # Copies at fixed paths
 # ============================================================================
 
@@ -164,11 +181,22 @@ $(PUBLISH)/place/$(DESIGN).gpl.odb: $(BUILD)/3_1_global_place.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Sign-off reads the final database and GDS, the shift simulation the chains
+$(PUBLISH)/final/$(DESIGN).%: $(BUILD)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PUBLISH)/final/scan_chains.txt: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/scan_chains.txt $@
+
+publish: $(foreach suffix,odb gds def v,$(PUBLISH)/final/$(DESIGN).$(suffix)) $(PUBLISH)/final/scan_chains.txt
+
 # ============================================================================
 # Views of a hardened block
 # ============================================================================
 
-ABSTRACT_SOURCE ?= 3_2_place
+ABSTRACT_SOURCE ?= 6_final
 VIEWS           := $(PUBLISH)/views
 CORNERS         := ss ff tt
 

@@ -301,31 +301,51 @@ if {[llength $scan_flops] == 0} {
     "chains are not stitched yet: all [llength $scan_flops] SI pins are tied"]
 } else {
   set lengths {}
+  set unterminated {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\\\[$chain\\\]"]
     if {$bterm eq "NULL"} {
       set bterm [$block findBTerm "scan_in\[$chain\]"]
     }
     set length 0
+    set ends_on_port 0
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
       set next "NULL"
+      set buffer "NULL"
       foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           set next [[[$iterm getInst] findITerm QN] getNet]
           incr length
           break
         }
+        if {[$iterm isInputSignal] && [string match BUF* $master]} {
+          set buffer [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      # A port buffer passes the chain on without a stage
+      if {$next eq "NULL"} {
+        set next $buffer
+      }
+      foreach out_bterm [$net getBTerms] {
+        if {[$out_bterm getName] in [list "scan_out\\\[$chain\\\]" "scan_out\[$chain\]"]} {
+          set ends_on_port 1
+        }
       }
       set net $next
+    }
+    if {!$ends_on_port} {
+      lappend unterminated $chain
     }
     lappend lengths $length
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest  [tcl::mathfunc::max {*}$lengths]
   set stitched [tcl::mathop::+ {*}$lengths]
-  verdict scan [expr {$stitched == [llength $scan_flops] && $longest - $shortest <= 1}] \
-    "$scan_chains chains of $shortest to $longest flops, $stitched of [llength $scan_flops] flops on a chain, $tied tied"
+  verdict scan [expr {$stitched == [llength $scan_flops] && $longest - $shortest <= 1 \
+                      && $longest <= $scan_chain_limit && [llength $unterminated] == 0}] \
+    "$scan_chains chains of $shortest to $longest flops (limit $scan_chain_limit), $stitched of [llength $scan_flops] flops on a chain, $tied tied, [llength $unterminated] not ending on their scan_out"
 }
 
 puts "$failures failed"

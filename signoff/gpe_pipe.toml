@@ -73,13 +73,3 @@ reason = "scan flops are swapped in and stitched after synthesis"
 what   = "unread_input"
 names  = ["desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
 reason = "the ECE and CWR flags take part in no rule, and bits 127:110 of the descriptor are reserved"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the scan chains are not stitched yet, so the flops' scan inputs are tied"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "the scan chains are not stitched yet, so their outputs are tied low"

@@ -8,8 +8,10 @@ set clock_layer     M5
 set clock_options   {-sink_clustering_enable -balance_levels -sink_clustering_size 20 -sink_clustering_max_diameter 60}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
-# Hold repair
-set hold_margin     5
+# Hold repair. The routed block with 5 ps kept 0.0 ps at FF, and flat
+# timing through the hierarchy reads hold inside a block 4 to 6 ps worse
+# than the block alone, so the repair aims 15 ps above zero.
+set hold_margin     15
 set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # The SRAM clock pins leave the tree builder, which would otherwise put the

@@ -80,6 +80,10 @@ set setup_target_ps   -50
 
 set scan_enable_port  scan_en
 set scan_chains       32
+set scan_chain_limit  200
+
+# Chains follow a serpentine over 16 bands of 10.8 um, two chains a band
+set scan_bands        16
 
 # ============================================================================
 # Power grid

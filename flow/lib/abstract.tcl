@@ -31,7 +31,7 @@ set_flow_rc
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
-if {[regexp {^5_2_} $source]} {
+if {[regexp {^(5_2_|6_)} $source]} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 
 load_stage $build/2_2_pdn.odb $setup_corner
 
@@ -10,6 +11,20 @@ buffer_ports -inputs -outputs -buffer_cell [primary_cell BUFx2]
 
 global_placement -timing_driven -density $place_density \
   -pad_left 1 -pad_right 1
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# One phase (the partition's clk) with every flop, 32 chains by location
+set chain_list $build/scan_chains.txt
+file delete $chain_list
+set in_ports  [lmap chain [lsearch -all [lrepeat $scan_chains x] x] {string cat "scan_in\[" $chain "\]"}]
+set out_ports [lmap chain [lsearch -all [lrepeat $scan_chains x] x] {string cat "scan_out\[" $chain "\]"}]
+set lengths [stitch_scan_group clk [scan_tied_flops] $in_ports $out_ports $scan_bands $chain_list]
+puts "scan chains: [llength $lengths] of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+puts "scan ties removed: [scan_remove_idle_ties]"
+
 estimate_parasitics -placement
 
 report_stage 3_1_global_place

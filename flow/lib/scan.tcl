@@ -1,0 +1,170 @@
+# ============================================================================
+# scan.tcl : scan chains stitched by location after global placement
+# ============================================================================
+
+# The floorplan stage swaps every flop to SDFH with its SI tied low. Here
+# the flops of each group (one shift phase) are ordered along a serpentine
+# over horizontal bands and cut into chains of equal length, each from its
+# scan_in port to its scan_out port. SDFH has only QN, so each stage
+# inverts. The chain list is written for the shift simulation and the
+# chain check.
+
+# Flops of the design whose SI is still on a scan tie
+proc scan_tied_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL" && [string match scan_tie_* [$net getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Serpentine order: band_count horizontal bands, west to east in even bands
+# and east to west in odd ones
+proc scan_order {flops band_count} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set band_height [expr {double([$core dy]) / $band_count}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {min($band_count - 1, int(($y - [$core yMin]) / $band_height))}]
+    set key  [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $key [$inst getName] $inst]
+  }
+  # Stable sorts: name, then position along the band, then band
+  set keyed [lsort -dictionary -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 3}]
+}
+
+# Bus bits read from Verilog keep their escaped brackets in the database
+proc scan_find_bterm {port} {
+  set block [ord::get_db_block]
+  foreach name [list [string map {[ \\[ ] \\]} $port] $port] {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      return $bterm
+    }
+  }
+  error "scan port $port not found"
+}
+
+# The net that a chain's first flop reads: the scan_in port's net, or the
+# output of the port's input buffer
+proc scan_input_net {port} {
+  set block [ord::get_db_block]
+  set bterm [scan_find_bterm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_in_net_[regsub -all {\W} $port _]]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The sink that the chain's last flop drives: the input pin of the scan_out
+# port's output buffer, or the port itself. The tie that held the output
+# low is removed.
+proc scan_output_sink {port} {
+  set block [ord::get_db_block]
+  set bterm [scan_find_bterm $port]
+  set net [$bterm getNet]
+  set sink $bterm
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set sink [$inst findITerm A]
+        set net [$sink getNet]
+        break
+      }
+    }
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    $sink disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $sink
+}
+
+# Stitches the flops into one chain for each pair of ports and appends the
+# chains to the list file. Returns the chain lengths.
+proc stitch_scan_group {phase flops in_ports out_ports band_count list_file} {
+  set block  [ord::get_db_block]
+  set chains [llength $in_ports]
+  if {$chains != [llength $out_ports] || $chains == 0} {
+    error "scan group $phase: [llength $in_ports] inputs for [llength $out_ports] outputs"
+  }
+  set ordered [scan_order $flops $band_count]
+  set count   [llength $ordered]
+  set lengths {}
+  set channel [open $list_file a]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    # The first count % chains chains take one flop more
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+    lappend lengths $length
+
+    set previous [scan_input_net [lindex $in_ports $chain]]
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_qn_[$inst getId]]
+        $qn connect $previous
+      }
+    }
+    set sink [scan_output_sink [lindex $out_ports $chain]]
+    $sink connect $previous
+    puts $channel "chain $phase [lindex $in_ports $chain] [lindex $out_ports $chain] $length [lmap inst $members {$inst getName}]"
+  }
+  close $channel
+  return $lengths
+}
+
+# Ties whose loads have all gone to chains
+proc scan_remove_idle_ties {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net [$block getNets] {
+    if {![string match scan_tie_* [$net getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
