@@ -42,7 +42,7 @@ SRAM views, which are abstract and typical only, are estimates.
 | Hold at FF, partition, global route | hold buffers under 10% of cell area | +3.1 ps, 926 buffers, 3.4% (estimate) | run 04, `6af776a` |
 | Clock skew per domain and phase | at most 100 ps | partition registers 75 ps spread at SS, hierarchy not measured | run 04, `6af776a` |
 | Static IR drop | 0.4% partition, 2.0% top | not run | |
-| Scan chains | at most 200 flops | not stitched | |
+| Scan chains | at most 200 flops | partition: 32 chains of 71 to 72 flops at global placement (`check_floorplan.tcl`, CI); top: not built | `6995f57` |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3%, top 99.5% and 99.0% | `signoff run --only coverage`, `e816d7a` |
 | Mutants | 26 of 30, 14 of 20 | partition 27 and 20, top 28 and 18 | CI, `991913a` |
 
@@ -56,13 +56,17 @@ Closed:
 - The constraints of the four modes at both levels. `signoff run --early`
   passes at both levels.
 - The partition's floorplan and placement at S = 5, with its constraint,
-  macro, supply and floorplan checks.
+  macro, supply and floorplan checks, and its 32 scan chains stitched by
+  location at global placement (`6995f57`).
 
 Open:
 - The top's placement timing with the S = 5 partition views, and views
   written with bus pins (run 05).
-- The partition's clock tree, routing, GDS and the views of a routed block.
-- Scan stitching, the shift and BIST simulations on the final netlists,
+- The partition's clock tree, routing, GDS and the views of a routed block
+  with the stitched chains: the final database and GDS stages are written
+  (`make final publish`) and were tried only on an earlier routed database
+  without chains.
+- The top's scan chains, the shift and BIST simulations on the final netlists,
   the four-state reset simulation, the IR runs and flat timing.
 - A whole `signoff` run at each level. `signoff/pending` lists the items
   that are known to fail.
