@@ -81,6 +81,41 @@ proc behind_held_gate {pin} {
   return 0
 }
 
+# In shift, a scan input or scan output is launched by the flop before it on the chain.
+# Where that flop is behind a held gate, OpenSTA launches nothing there
+# either, so the scan input is counted as held too.
+proc launched_behind_held_gate {net} {
+  for {set depth 0} {$net ne "" && $depth < 8} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match SDFH* $master]} {
+      return [behind_held_gate $driver]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]]
+  }
+  return 0
+}
+
+# The same for an output port, found through the database: its net, a port
+# buffer or not, and the flop that drives it
+proc port_launched_behind_held_gate {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm $name]
+  }
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return 0
+  }
+  return [launched_behind_held_gate [get_nets -quiet [[$bterm getNet] getName]]]
+}
+
 if {"constraints" in $checks} {
   read_corners $setup_corner
   set_flow_rc
@@ -91,9 +126,13 @@ if {"constraints" in $checks} {
 
     set loose {}
     set held 0
+    # Ports are judged in the loop over ports below
     foreach pin [sta::endpoints] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
       if {[get_property $pin slack_max] eq "INF" && [timed $pin]} {
-        if {[behind_held_gate $pin]} {
+        if {[behind_held_gate $pin] || [launched_behind_held_gate [get_nets -quiet -of_objects $pin]]} {
           incr held
         } else {
           lappend loose [get_full_name $pin]
@@ -103,7 +142,11 @@ if {"constraints" in $checks} {
     foreach port [get_ports *] {
       set pin [sta::get_port_pin_error port $port]
       if {[get_property $port slack_max] eq "INF" && [timed $pin]} {
-        lappend loose [get_full_name $port]
+        if {[get_property $port direction] eq "output" && [port_launched_behind_held_gate [get_full_name $port]]} {
+          incr held
+        } else {
+          lappend loose [get_full_name $port]
+        }
       }
     }
     set loose [lsort -unique $loose]
@@ -111,7 +154,7 @@ if {"constraints" in $checks} {
       "[llength $loose] unconstrained endpoints or ports [lrange $loose 0 5]"
     if {$held} {
       puts [format "%-12s %-4s %s" held_gates note \
-        "$held endpoints behind clock gates held open, which OpenSTA leaves untimed"]
+        "$held endpoints behind, or launched from flops behind, clock gates held open, which OpenSTA leaves untimed"]
     }
   }
 }
