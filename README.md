@@ -65,7 +65,10 @@ Open:
 - The partition's clock tree, routing, GDS and the views of a routed block
   with the stitched chains: the final database and GDS stages are written
   (`make final publish`) and were tried only on an earlier routed database
-  without chains.
+  without chains. With the chains stitched (`6995f57`), the clock tree
+  stage's hold repair at a 15 ps margin stopped at its buffer budget of 10%
+  of cell area (1,700 buffers, 1,796 endpoints still short at FF), so the
+  partition has not yet reached global routing with its chains.
 - The top's scan chains, the shift and BIST simulations on the final netlists,
   the four-state reset simulation, the IR runs and flat timing.
 - A whole `signoff` run at each level. `signoff/pending` lists the items
