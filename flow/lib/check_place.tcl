@@ -6,6 +6,7 @@
 # any of constraints, macros and supplies.
 
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 
 set layout $::env(LAYOUT)
 set sdc    [expr {[info exists ::env(SDC)] ? $::env(SDC) : $flow_sdc}]
@@ -105,12 +106,8 @@ proc launched_behind_held_gate {net} {
 # The same for an output port, found through the database: its net, a port
 # buffer or not, and the flop that drives it
 proc port_launched_behind_held_gate {name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
-  if {$bterm eq "NULL"} {
-    set bterm [$block findBTerm $name]
-  }
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+  set bterm [scan_find_bterm $name]
+  if {[$bterm getNet] eq "NULL"} {
     return 0
   }
   return [launched_behind_held_gate [get_nets -quiet [[$bterm getNet] getName]]]

@@ -19,9 +19,8 @@ global_placement -timing_driven -density $place_density \
 # One phase (the partition's clk) with every flop, 32 chains by location
 set chain_list $build/scan_chains.txt
 file delete $chain_list
-set in_ports  [lmap chain [lsearch -all [lrepeat $scan_chains x] x] {string cat "scan_in\[" $chain "\]"}]
-set out_ports [lmap chain [lsearch -all [lrepeat $scan_chains x] x] {string cat "scan_out\[" $chain "\]"}]
-set lengths [stitch_scan_group clk [scan_tied_flops] $in_ports $out_ports $scan_bands $chain_list]
+set lengths [stitch_scan_group clk [scan_tied_flops] [scan_port_names scan_in $scan_chains] \
+  [scan_port_names scan_out $scan_chains] $scan_bands $chain_list]
 puts "scan chains: [llength $lengths] of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 puts "scan ties removed: [scan_remove_idle_ties]"
 

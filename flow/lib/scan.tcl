@@ -42,6 +42,15 @@ proc scan_order {flops band_count} {
   return [lmap entry $keyed {lindex $entry 3}]
 }
 
+# The bits of a scan port bus: scan_in[0] to scan_in[count - 1]
+proc scan_port_names {base count} {
+  set names {}
+  for {set bit 0} {$bit < $count} {incr bit} {
+    lappend names "$base\[$bit\]"
+  }
+  return $names
+}
+
 # Bus bits read from Verilog keep their escaped brackets in the database
 proc scan_find_bterm {port} {
   set block [ord::get_db_block]
