@@ -24,6 +24,7 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 04   gpe_pipe    detailed route, S = 5      cf6956b  n/a         n/a        n/a      0         0      n/a
 05   brivel_gpe  placement, S = 4 views     8832f9e  +3.4        0          n/a      n/a       n/a    n/a
 05   brivel_gpe  placement, S = 5 views     8832f9e  -164.9      -366       n/a      n/a       n/a    n/a
+06   gpe_pipe    clock tree, S = 5, chains  6995f57  -51.7       -51.7      -67.3    n/a       n/a    1,940
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
 Its DRC figure is the router's own violation count. No KLayout DRC or
