@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/brivel_gpe/clock.tcl
+source flow/brivel_gpe/clock_trunk.tcl
 
 load_stage $build/3_2_place.odb [list $setup_corner $hold_corner]
 set_wire_rc -clock -layer $clock_layer
@@ -18,17 +19,71 @@ estimate_parasitics -placement
 # muxes for clock gates, copies them and reconnects their inputs, and the
 # constraints name those cells. The root net clk reaches only the muxes and
 # the shift generator beside them, and keeps its port buffer.
+#
+# The tree builder also copies a clock net's driver when the net's loads
+# lie far apart, unless the driver is fixed: with the muxes free it moved
+# each phase's registers onto unbuffered copies of the AO22 gate and built
+# a tree only for the registers left beside it. The muxes, and the taps
+# below, are therefore fixed where they stand.
+set block [ord::get_db_block]
 delete_clock [all_clocks]
 foreach {name pin} $tree_roots {
+  [$block findInst [lindex [split $pin /] 0]] setPlacementStatus FIRM
   create_clock -name $name -period 1000 [get_pins $pin]
 }
 create_clock -name tree_tck -period 1000 [get_ports tck]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
+
+# The partitions' clock pins on the phase nets, before the tree
+# builder buffers the trunks
+set block_clock_pins {}
+foreach net_name $phase_nets {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+      lappend block_clock_pins $iterm
+    }
+  }
+}
+
+# Taps by band for the three phases (clock_trunk.tcl)
+set taps {}
+foreach net_name $phase_nets {
+  lappend taps {*}[trunk_make_taps $net_name $clock_tap_bands $clock_tap_master]
+}
+detailed_placement
+foreach tap $taps {
+  $tap setPlacementStatus FIRM
+}
+set tree_nets [concat [lmap tap $taps {[[$tap findITerm Y] getNet] getName}] $plain_tree_nets]
+puts "clock taps: [llength $taps]"
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -clk_nets $tree_nets \
   -repair_clock_nets -dont_use_dummy_load {*}$clock_options
+
+# The trunks from the muxes to the taps and partitions are buffered where
+# they run long
+repair_clock_nets
 delete_clock [all_clocks]
 
 read_tree_sdc
 detailed_placement
+
+# Balance: every tap's registers and every partition's registers of the
+# three phases to one mean arrival at the setup corner
+set block_latency [trunk_block_latency [file join $view_folder gpe_pipe_$setup_corner.lib]]
+puts "partition clock tree delay from its view: $block_latency ps"
+set entries {}
+foreach tap $taps {
+  lappend entries [list [$tap getName] [$tap findITerm A] [trunk_tap_sinks $tap] 0.0]
+}
+foreach iterm $block_clock_pins {
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lappend entries [list $pin $iterm [list $pin] $block_latency]
+}
+set pads [trunk_balance $entries $clock_pad_master $clock_balance_tolerance_ps $clock_balance_rounds]
+puts "clock pads: [llength $pads]"
+foreach inst [concat $taps $pads] {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+}
 estimate_parasitics -placement
 
 report_stage 4_1_cts

@@ -87,7 +87,7 @@ top-place: $(TOP_BUILD)/3_2_place.odb
 
 # The partition's global route, route and final scripts serve the top,
 # whose clock.tcl loads the partitions' views with every stage
-$(TOP_BUILD)/cts.key: $(TOP_BUILD)/3_2_place.odb flow/brivel_gpe/cts.tcl flow/brivel_gpe/clock.tcl flow/lib/top.tcl \
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/3_2_place.odb flow/brivel_gpe/cts.tcl flow/brivel_gpe/clock.tcl flow/brivel_gpe/clock_trunk.tcl flow/lib/top.tcl \
                       $(TOP_SDC) $(TOP_SETUP) FORCE
 	$(call stage_key,)
 

@@ -15,7 +15,10 @@ read_tree_sdc
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
 set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
-global_route -congestion_iterations 30 -verbose \
+if {![info exists global_route_options]} {
+  set global_route_options {}
+}
+global_route -congestion_iterations 30 -verbose {*}$global_route_options \
   -congestion_report_file $build/reports/5_1_global_route.congestion.rpt
 estimate_parasitics -global_routing
 
