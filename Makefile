@@ -336,6 +336,9 @@ FORCE:
 
 # Top level
 include flow/brivel_gpe/top.mk
+include flow/flat.mk
+include flow/ir_shift.mk
+include flow/sim_top.mk
 
 # ============================================================================
 # Landing checks

@@ -68,11 +68,11 @@ def tool(name):
     return path
 
 
-def snapshot(source, folder):
+def snapshot(source, folder, module="gpe_pipe"):
     """Copies the netlist, or writes it from a database, into the work folder."""
     if not source.is_file():
         raise CheckError(f"missing netlist {source}")
-    netlist = folder / "gpe_pipe.v"
+    netlist = folder / f"{module}.v"
     if source.suffix != ".odb":
         shutil.copyfile(source, netlist)
         return netlist
@@ -138,14 +138,14 @@ def write_cells(folder):
 # Netlist
 # ============================================================================
 
-def read_netlist(path):
-    """Returns the top port bits and the cell of every instance."""
+def read_netlist(path, module="gpe_pipe"):
+    """Returns the port bits and the cell of every instance of one module."""
     if not path.is_file():
         raise CheckError(f"missing netlist {path}")
     text = path.read_text()
-    match = re.search(r"^module\s+gpe_pipe\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    match = re.search(rf"^module\s+{module}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if not match:
-        raise CheckError(f"{path}: no module gpe_pipe")
+        raise CheckError(f"{path}: no module {module}")
     body = match.group(2)
 
     # Bus ports are either vectors or escaped scalars, one for each bit
@@ -160,7 +160,7 @@ def read_netlist(path):
         else:
             ports.append((name, "scalar"))
     if not ports:
-        raise CheckError(f"{path}: no ports of gpe_pipe")
+        raise CheckError(f"{path}: no ports of {module}")
 
     cells = {}
     for line in re.finditer(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(", body, re.M):
@@ -223,7 +223,10 @@ def tcl_list(text):
 
 
 def read_chains(path, scan_ports, clocks, cells):
-    """Parses the chain list. Returns the chains and the problems per chain."""
+    """Parses the chain list. Returns the chains and the problems per chain.
+
+    scan_ports is the range of port bits that the list must cover exactly.
+    """
     if not path.is_file():
         raise CheckError(f"missing chain list {path}")
     chains = []
@@ -245,7 +248,7 @@ def read_chains(path, scan_ports, clocks, cells):
         if not scan_in or not scan_out or scan_in.group(1) != scan_out.group(1):
             raise CheckError(f"{path}:{number}: ports {words[2]} {words[3]} are not a pair")
         port = int(scan_in.group(1))
-        if port >= scan_ports or port in seen_ports:
+        if port not in scan_ports or port in seen_ports:
             raise CheckError(f"{path}:{number}: scan port {port} out of range or listed twice")
         seen_ports.add(port)
 
@@ -266,14 +269,18 @@ def read_chains(path, scan_ports, clocks, cells):
             problems[index] = notes
         chains.append({"clock": words[1], "port": port, "length": length, "flops": flops})
 
-    missing = sorted(set(range(scan_ports)) - seen_ports)
+    missing = sorted(set(scan_ports) - seen_ports)
     if missing:
         raise CheckError(f"{path}: no chain on scan ports {missing}")
     return chains, problems
 
 
 def write_chain_checks(chains, cells, path):
-    """Writes the chain table and the flop reads for the shift testbench."""
+    """Writes the chain table and the flop reads for the shift testbench.
+
+    A chain may name the instance that holds its flops (scope) and that
+    instance's cells, which default to those of the netlist top.
+    """
     longest = max(max(chain["length"], len(chain["flops"])) for chain in chains)
     out = ["// Generated from the chain list", "",
            f"localparam int CHAINS     = {len(chains)};",
@@ -287,9 +294,11 @@ def write_chain_checks(chains, cells, path):
     out += ["    default: return -1;", "  endcase", "endfunction", "",
             "task automatic check_flops;"]
     for index, chain in enumerate(chains):
+        scope = chain.get("scope", "")
+        chain_cells = chain.get("cells", cells)
         for position, flop in enumerate(chain["flops"]):
-            if cells.get(flop, "").startswith("SDFH"):
-                value = f"dut.{verilog_name(flop)}.QN"
+            if chain_cells.get(flop, "").startswith("SDFH"):
+                value = f"dut.{scope}{verilog_name(flop)}.QN"
             else:
                 value = "1'bz"
             out.append(f'  check_flop({index}, {position}, {value}, "{flop}");')
@@ -319,9 +328,8 @@ def tail(text, lines=15):
     return "\n".join("    " + line for line in text.strip().splitlines()[-lines:])
 
 
-def run_shift(image, folder, chains, problems, timeout, extra):
-    code, text, seconds = run([tool("vvp"), "-n", str(image)] + extra, folder / "shift.log",
-                              timeout)
+def run_shift(command, folder, chains, problems, timeout):
+    code, text, seconds = run(command, folder / "shift.log", timeout)
     results = {}
     for match in re.finditer(r"^CHAIN (\d+) length (\d+) (pass|FAIL) ?(.*)$", text, re.M):
         results[int(match.group(1))] = (match.group(3), match.group(4).strip())
@@ -435,7 +443,8 @@ def simulate(args):
     chains = problems = None
     if "shift" in wanted:
         scalars = {name for name, kind in ports if kind == "scalar"}
-        chains, problems = read_chains(Path(args.chains).absolute(), scan_ports, scalars, cells)
+        chains, problems = read_chains(Path(args.chains).absolute(), range(scan_ports), scalars,
+                                       cells)
         write_chain_checks(chains, cells, folder / "chain_checks.svh")
     plan = [(None, None)] + [(macro, macro) for macro in range(MACROS)]
     if args.bist_plan:
@@ -452,8 +461,9 @@ def simulate(args):
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         shift = None
         if "shift" in wanted:
-            shift = pool.submit(run_shift, images["shift"], folder, chains, problems,
-                                args.shift_timeout, args.plusarg)
+            command = [tool("vvp"), "-n", str(images["shift"])] + args.plusarg
+            shift = pool.submit(run_shift, command, folder, chains, problems,
+                                args.shift_timeout)
         passes = []
         if "bist" in wanted:
             passes = [pool.submit(run_bist, images["bist"], folder, defect, expect,
