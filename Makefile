@@ -124,7 +124,7 @@ place: $(BUILD)/3_2_place.odb
 # Clock tree
 # ============================================================================
 
-$(BUILD)/cts.key: $(BUILD)/3_2_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl $(SDC) $(SETUP) FORCE
+$(BUILD)/cts.key: $(BUILD)/3_2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/$(DESIGN)/clock.tcl $(SDC) $(SETUP) FORCE
 	$(call stage_key,)
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.key
@@ -190,7 +190,7 @@ $(PUBLISH)/final/$(DESIGN).%: $(BUILD)/6_final.%
 
 $(PUBLISH)/final/scan_chains.txt: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/scan_chains.txt $@
+	cp $(BUILD)/scan_chains.cts.txt $@
 
 publish: $(foreach suffix,odb gds def v,$(PUBLISH)/final/$(DESIGN).$(suffix)) $(PUBLISH)/final/scan_chains.txt
 

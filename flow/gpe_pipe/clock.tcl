@@ -52,6 +52,18 @@ proc hang_macro_clocks {detached} {
     }
   }
 
+  # Centres of the M5 supply straps
+  set strap_centers {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        lappend strap_centers [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  set strap_centers [lsort -unique -integer $strap_centers]
+
   set pins [dict create]
   foreach entry $detached {
     lassign $entry iterm root_net
@@ -88,14 +100,24 @@ proc hang_macro_clocks {detached} {
       $iterm connect $net
     }
 
-    # Beside the pin edge, outside the halo; legalization finds the site
+    # Beside the pin edge, outside the halo, and centred under the next M5
+    # strap outward. These buffers draw the highest current density in the
+    # block, and 3 um of M1 and M2 rail from the nearest strap put two of
+    # them 0.53% and 0.56% below the supply (run 10, limit 0.4%).
     set box [$macro getBBox]
     set gap [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+    set half [expr {[$master getWidth] / 2}]
     if {[$macro getOrient] eq "MY"} {
-      set buffer_x [expr {[$box xMax] + $gap}]
+      set edge [expr {[$box xMax] + $gap + $half}]
+      set strap [lindex [lsort -integer [lmap x $strap_centers {expr {$x >= $edge ? $x : [continue]}}]] 0]
     } else {
-      set buffer_x [expr {[$box xMin] - $gap - [$master getWidth]}]
+      set edge [expr {[$box xMin] - $gap - $half}]
+      set strap [lindex [lsort -integer -decreasing [lmap x $strap_centers {expr {$x <= $edge ? $x : [continue]}}]] 0]
     }
+    if {$strap eq ""} {
+      set strap $edge
+    }
+    set buffer_x [expr {$strap - $half}]
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
     incr index

@@ -79,6 +79,14 @@ set setup_target_ps   -50
 # ============================================================================
 
 set scan_enable_port  scan_en
+
+# After the tree, each chain end is swapped for the flop nearest the
+# registers' mean clock arrival among the chain's last (or first) 32, where
+# that gains more than 2 ps. Sign-off allows 50 ps on the routed block, and
+# its arrivals differ from the tree stage's estimate.
+set scan_end_clock    core_clk
+set scan_end_window   32
+set scan_end_limit_ps 2
 set scan_chains       32
 set scan_chain_limit  200
 
@@ -91,9 +99,12 @@ set scan_bands        16
 
 # Straps: layer, width, spacing, pitch, offset. With M5 at 0.12 um and M6
 # at 0.288 um the routed partition dropped 0.85% at a counter macro, against
-# 0.4%, most of it in the M5 straps that feed the macros' M4 pins.
+# 0.4%, most of it in the M5 straps that feed the macros' M4 pins. At 0.408
+# um on a 5.4 um pitch the drop on VSS was 0.435%, peaking in the logic
+# band (run 09), so the M5 pitch tightens to 4.32 um, which shortens the
+# M1 and M2 rails' runs between straps by a fifth.
 set power_straps {
-  M5  0.408  0.072  5.4  0.300
+  M5  0.408  0.072  4.32 0.300
   M6  0.544  0.096  5.4  0.513
 }
 set power_connects {{M1 M2} {M2 M5} {M5 M6}}

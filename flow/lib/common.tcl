@@ -108,15 +108,17 @@ proc read_flow_sdc {} {
 }
 
 # Once the tree is built, port budgets count from the registers' mean clock
-# arrival. Sign-off times scan_en only as a constant, and its paths into the
-# clock gates near the root cannot meet the input budget, so from here on
-# it is held at 0 as sign-off holds it, its buffer tree being in place.
+# arrival. The scan enable stays free, so that hold repair sees its paths
+# into the SE pins, which sign-off times in capture mode with a minimum
+# input delay of 0 at the mean arrival. Its setup is left out here: sign-off
+# times it only against the 10 ns shift clock in capture mode, and its paths
+# into the clock gates near the root cannot meet the 1 ns input budget.
 proc read_tree_sdc {} {
   global scan_enable_port
   set ::clock_tree_built 1
   read_flow_sdc
   set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports $scan_enable_port]
+  set_false_path -setup -from [get_ports $scan_enable_port]
 }
 
 proc load_stage {database corners} {

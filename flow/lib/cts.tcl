@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 source flow/$design_name/clock.tcl
 
 load_stage $build/3_2_place.odb [list $setup_corner $hold_corner]
@@ -20,6 +21,13 @@ puts "macro clock buffers: [hang_macro_clocks $detached] for [llength $detached]
 
 read_tree_sdc
 detailed_placement
+estimate_parasitics -placement
+
+# Chain ends on flops near the port registers' mean clock arrival. The
+# chain list of global placement stays as it is for the placed netlist.
+set moved [scan_retail_chains $build/scan_chains.txt $build/scan_chains.cts.txt \
+  $scan_end_window $scan_end_limit_ps $scan_end_clock $setup_corner]
+puts "scan ends moved: $moved"
 estimate_parasitics -placement
 
 report_stage 4_1_cts

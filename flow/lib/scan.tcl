@@ -205,3 +205,151 @@ proc scan_remove_idle_ties {} {
   }
   return $removed
 }
+
+# ============================================================================
+# Chain ends after the clock tree
+# ============================================================================
+
+# A chain's first flop reads a scan_in port and its last drives a scan_out
+# port, so both count as port registers, whose clock arrival sign-off holds
+# within 50 ps of the registers' mean. Stitching ends a chain where
+# location puts it, before the tree is known. Once the tree is built, each
+# end is swapped for the flop of the chain's first or last window flops
+# whose arrival is nearest the mean, where that is more than limit_ps
+# nearer. Timing must be loaded with propagated clocks.
+
+proc scan_buffer_like {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc scan_clock_arrival {inst} {
+  get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+
+# The buffer input on a net that leads to a scan_out port, through any
+# buffers that placement repair added in front of the port's own
+proc scan_leads_to_port {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [scan_buffer_like $inst] &&
+        [scan_leads_to_port [[$inst findITerm Y] getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_out_sink {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [scan_buffer_like $inst] &&
+        [scan_leads_to_port [[$inst findITerm Y] getNet] 4]} {
+      return $iterm
+    }
+  }
+  error "no scan_out buffer on [$net getName]"
+}
+
+# The member among the candidates nearest the mean
+proc scan_nearest_mean {members mean} {
+  set best ""
+  set best_distance 1e9
+  foreach inst $members {
+    set distance [expr {abs([scan_clock_arrival $inst] - $mean)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Moves member index to the end of the chain. Returns the new order.
+proc scan_move_to_tail {members index} {
+  set last  [lindex $members end]
+  set moved [lindex $members $index]
+  set before [[$moved findITerm SI] getNet]
+  set after  [[$moved findITerm QN] getNet]
+  set end_net [[$last findITerm QN] getNet]
+  set sink [scan_out_sink $end_net]
+  set next [[lindex $members [expr {$index + 1}]] findITerm SI]
+  $next disconnect
+  $next connect $before
+  [$moved findITerm SI] disconnect
+  [$moved findITerm SI] connect $end_net
+  $sink disconnect
+  $sink connect $after
+  return [concat [lreplace $members $index $index] [list $moved]]
+}
+
+# Moves member index to the start of the chain. Returns the new order.
+proc scan_move_to_head {members index} {
+  set first [lindex $members 0]
+  set moved [lindex $members $index]
+  set input_net [[$first findITerm SI] getNet]
+  set before [[$moved findITerm SI] getNet]
+  set after  [[$moved findITerm QN] getNet]
+  [$first findITerm SI] disconnect
+  [$first findITerm SI] connect $after
+  if {$index < [llength $members] - 1} {
+    set next [[lindex $members [expr {$index + 1}]] findITerm SI]
+    $next disconnect
+    $next connect $before
+  }
+  [$moved findITerm SI] disconnect
+  [$moved findITerm SI] connect $input_net
+  return [concat [list $moved] [lreplace $members $index $index]]
+}
+
+# Reads the chain list, moves the ends and writes the new list. The mean
+# is the one the constraints count port budgets from. Returns the number
+# of ends moved.
+proc scan_retail_chains {list_in list_out window limit_ps clock corner} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival $clock $corner]
+  puts [format "scan ends: mean clock arrival of %s at %s %.1f ps" $clock $corner $mean]
+
+  set moved 0
+  set input  [open $list_in]
+  set output [open $list_out w]
+  while {[gets $input line] >= 0} {
+    lassign $line keyword phase in_port out_port length
+    set members [lmap name [lrange $line 5 end] {$block findInst $name}]
+    if {$keyword ne "chain" || [llength $members] != $length || "NULL" in $members} {
+      error "$list_in: unparsed line: [string range $line 0 60]"
+    }
+    set span [expr {min($window, $length / 2)}]
+    set candidates [lrange $members end-[expr {$span - 1}] end]
+    set best [scan_nearest_mean $candidates $mean]
+    set index [lsearch -exact $members $best]
+    set gain [expr {abs([scan_clock_arrival [lindex $members end]] - $mean) - abs([scan_clock_arrival $best] - $mean)}]
+    if {$gain > $limit_ps} {
+      puts [format "scan ends: %s tail %s (%.1f ps) for %s (%.1f ps)" $out_port [$best getName] \
+        [scan_clock_arrival $best] [[lindex $members end] getName] [scan_clock_arrival [lindex $members end]]]
+      set members [scan_move_to_tail $members $index]
+      incr moved
+    }
+    set candidates [lrange $members 0 [expr {$span - 1}]]
+    set best [scan_nearest_mean $candidates $mean]
+    set index [lsearch -exact $members $best]
+    set gain [expr {abs([scan_clock_arrival [lindex $members 0]] - $mean) - abs([scan_clock_arrival $best] - $mean)}]
+    if {$gain > $limit_ps} {
+      puts [format "scan ends: %s head %s (%.1f ps) for %s (%.1f ps)" $in_port [$best getName] \
+        [scan_clock_arrival $best] [[lindex $members 0] getName] [scan_clock_arrival [lindex $members 0]]]
+      set members [scan_move_to_head $members $index]
+      incr moved
+    }
+    puts $output "chain $phase $in_port $out_port $length [lmap inst $members {$inst getName}]"
+  }
+  close $input
+  close $output
+  return $moved
+}
