@@ -47,4 +47,13 @@ set slew_margin_pct 10
 # reported in run 11, every one had no capacity and 993 lay inside a
 # partition, most within 15 um of its edge. The detailed router reaches the
 # pins through their own shapes, so global routing may end with overflow.
-set global_route_options {-allow_congestion}
+# Thirty rounds took 25 minutes, left 2,184 and detoured long nets on M2
+# and M3 by up to 1.8 ns of wire delay. Three rounds leave 85,327, mostly
+# on M2 (run 11), and the detailed router takes the rest.
+set global_route_options {-allow_congestion -congestion_iterations 3}
+
+# Repair at global route is left out: repair_design with incremental
+# rerouting ran 20 minutes on the top's 23,834 nets in run 11 without
+# ending its first pass. The tree stage's repair stands, and the long
+# nets' slews are judged at sign-off.
+set global_route_repair 0

@@ -16,9 +16,9 @@ lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
 set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
 if {![info exists global_route_options]} {
-  set global_route_options {}
+  set global_route_options {-congestion_iterations 30}
 }
-global_route -congestion_iterations 30 -verbose {*}$global_route_options \
+global_route -verbose {*}$global_route_options \
   -congestion_report_file $build/reports/5_1_global_route.congestion.rpt
 estimate_parasitics -global_routing
 
@@ -30,16 +30,22 @@ report_clock_stage 5_0_global_route
 # ============================================================================
 
 # Wire loads from the routes replace the placement estimate, so setup and
-# hold are repaired again and the changed nets rerouted
-global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-set_dont_use $hold_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_global_route.congestion.rpt
-estimate_parasitics -global_routing
+# hold are repaired again and the changed nets rerouted. A level may leave
+# this repair out (global_route_repair 0) and keep its tree stage's repair.
+if {![info exists global_route_repair]} {
+  set global_route_repair 1
+}
+if {$global_route_repair} {
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  set_dont_use $hold_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_global_route.congestion.rpt
+  estimate_parasitics -global_routing
+}
 
 report_stage 5_1_global_route
 report_clock_stage 5_1_global_route
