@@ -226,25 +226,23 @@ proc scan_clock_arrival {inst} {
   get_property [get_pins [$inst getName]/CLK] arrival_max_rise
 }
 
-# The buffer input on a net that leads to a scan_out port, through any
-# buffers that placement repair added in front of the port's own
+# Whether a buffer's output net leads to a scan_out port alone, through
+# any buffers that placement repair added in front of the port's own. A
+# buffer that also drives logic must stay with its flop.
 proc scan_leads_to_port {net depth} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return 1
-    }
-  }
-  if {$depth == 0} {
+  set bterms [$net getBTerms]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $bterms] + [llength $loads] != 1} {
     return 0
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [scan_buffer_like $inst] &&
-        [scan_leads_to_port [[$inst findITerm Y] getNet] [expr {$depth - 1}]]} {
-      return 1
-    }
+  if {[llength $bterms]} {
+    return [string match scan_out* [[lindex $bterms 0] getName]]
   }
-  return 0
+  set inst [[lindex $loads 0] getInst]
+  if {$depth == 0 || ![scan_buffer_like $inst]} {
+    return 0
+  }
+  return [scan_leads_to_port [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
 }
 
 proc scan_out_sink {net} {
@@ -255,7 +253,7 @@ proc scan_out_sink {net} {
       return $iterm
     }
   }
-  error "no scan_out buffer on [$net getName]"
+  return ""
 }
 
 # The member among the candidates nearest the mean
@@ -331,7 +329,10 @@ proc scan_retail_chains {list_in list_out window limit_ps clock corner} {
     set best [scan_nearest_mean $candidates $mean]
     set index [lsearch -exact $members $best]
     set gain [expr {abs([scan_clock_arrival [lindex $members end]] - $mean) - abs([scan_clock_arrival $best] - $mean)}]
-    if {$gain > $limit_ps} {
+    set end_net [[[lindex $members end] findITerm QN] getNet]
+    if {$gain > $limit_ps && [scan_out_sink $end_net] eq ""} {
+      puts "scan ends: $out_port tail stays, its port buffer also drives logic"
+    } elseif {$gain > $limit_ps} {
       puts [format "scan ends: %s tail %s (%.1f ps) for %s (%.1f ps)" $out_port [$best getName] \
         [scan_clock_arrival $best] [[lindex $members end] getName] [scan_clock_arrival [lindex $members end]]]
       set members [scan_move_to_tail $members $index]
