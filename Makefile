@@ -316,6 +316,12 @@ signoff:
 	run $(MAKE) --no-print-directory check-final DESIGN=brivel_gpe FINAL_LAYOUT=build/brivel_gpe/final/brivel_gpe.odb \
 	  FINAL_CHAINS=build/brivel_gpe/final/scan_chains.txt; \
 	run scripts/sim_reset.sh --pipe build/gpe_pipe/final/gpe_pipe.v --top build/brivel_gpe/final/brivel_gpe.v; \
+	run $(MAKE) --no-print-directory -j2 flat-timing; \
+	run $(MAKE) --no-print-directory flat-timing-bad; \
+	run $(MAKE) --no-print-directory ir-shift-top; \
+	run $(MAKE) --no-print-directory ir-shift-bad; \
+	run $(MAKE) --no-print-directory sim-netlist-top; \
+	run $(MAKE) --no-print-directory sim-netlist-top-bad; \
 	exit $$failed
 
 # ============================================================================
