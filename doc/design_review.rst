@@ -65,8 +65,12 @@ The findings of the first review are listed below.
      - ``signoff run --early`` on the top in all four modes (passes), and
        the netlist shift simulation with ``scan_mode`` set through the TAP.
        The partition's final netlist shifts through all 32 chains
-       (``scripts/sim_netlist.py``, run 09); the top's shift through the
-       TAP is not built, since the top has no final netlist.
+       (``scripts/sim_netlist.py``, run 13). The top's placed netlist with
+       the final partition netlist shifts all 208 chains on their phases
+       with ``scan_mode`` set through TEST_CTRL
+       (``scripts/sim_top_netlist.py``, ``943a890``). It has not run on a
+       final top netlist, since the top's detailed route did not finish
+       (run 11).
      - open
    * - R3
      - The wrappers switched to BIST on the synchronized ``bist_mode``
@@ -84,8 +88,11 @@ The findings of the first review are listed below.
        ``bist_mode``, and BIST_STATUS gives the first failing macro
        (section 9).
      - ``brivel_gpe_tb`` runs bist and tap_reset, which pass, and the
-       netlist BIST simulation with one defective macro model (not built
-       yet).
+       netlist BIST simulation with one defective macro model. Through the
+       TAP on the top's placed netlist with the final partition netlist,
+       BIST of all six pipes passes clean and reports a defect in pipe 3,
+       macro 9, at its index (``scripts/sim_top_netlist.py``,
+       ``943a890``). It has not run on a final top netlist.
      - open
    * - R4
      - Beats 0 to 4 are written, a 20-cycle core reset clears the staging

@@ -31,8 +31,15 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 08   brivel_gpe  placement, final views     01b93a4  -75.3       -11,562    n/a      n/a       n/a    n/a
 08   brivel_gpe  clock tree, stopped        01b93a4  n/a         n/a        n/a      n/a       n/a    n/a
 09   gpe_pipe    sign-off, recorded         0b34f9d  +0.08 (SO)  0          -2.9 SO  0         0      2,165
+10   gpe_pipe    sign-off, recorded         ab9e4c3  +13.4 (SO)  0          +0.3 SO  0         1      2,183
+11   brivel_gpe  placement                  10ba66d  -55.5       -148       n/a      n/a       n/a    n/a
+11   brivel_gpe  clock tree                 10ba66d  -162.3      -43,242    +14.7    n/a       n/a    2,961
+11   brivel_gpe  global route, 3 rounds     2361b3e  -348.1      -192,141   +1.6     85,327    n/a    2,961
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
-Row 09 gives sign-off's own figures (SO), with hold in capture mode. The
-other DRC figures are the router's own violation counts. Sign-off's DRC
-and timing have been run on the routed partition in run 09 only.
+Rows 09 and 10 give sign-off's own figures (SO), with hold in capture
+mode in run 09. Run 10's flow differs from ``ab9e4c3`` in the chain-end
+choice and the SRAM clock buffers' place, which came after it. The other
+DRC figures are the router's own violation counts; run 10's one marker is
+sign-off's routing check. The top's cell area counts the top's own cells
+only.
