@@ -120,11 +120,13 @@ The findings of the first review are listed below.
        as wide as a pad, a dense M8 and M7 mesh, the monitor centered on
        one bump site, and a drop run at floorplan time at both levels
        (section 11).
-     - The sign-off drop run on the routed partition (run 09): 0.435% on
-       VSS against 0.4% with M5 straps of 0.408 um and M6 straps of
-       0.544 um, after 0.89% with 0.12 and 0.288 um. The top's run is not
-       built. Figures rest on the SRAM power of the specification and are
-       estimates.
+     - The sign-off drop run on the routed partition: 0.296% (2.07 mV)
+       against 0.4% with M5 straps of 0.408 um on a 4.32 um pitch and the
+       SRAM clock buffers under them (run 13), after 0.435% on a 5.4 um
+       pitch (run 09). In shift, ``scripts/ir_shift.tcl`` gives 0.119% on
+       VDD and 0.161% on VSS (run 13). The top's runs wait for its routed
+       database. Figures rest on the SRAM power of the specification and
+       are estimates.
      - open
    * - R6
      - A 70-bit sum read as three AHB-Lite words, each a new handshake,
@@ -160,9 +162,10 @@ The findings of the first review are listed below.
        arrival, delay cells are allowed, and the hold buffers are part of
        the partition's sizing (sections 10 and 12).
      - Hold repair at FF on the clock-tree and global-route databases of
-       the partition (runs 07 and 09): 2,840 buffers, 9.6% of the cell
-       area at global route, with a 15 ps margin. Figures rest on the
-       typical-only SRAM views and are estimates.
+       the partition, with a 15 ps margin: 2,771 buffers, 9.3% of the cell
+       area on the final database, and hold met at +2.5 ps at FF in every
+       mode at sign-off (run 13). Figures rest on the typical-only SRAM
+       views and are estimates.
      - closed
    * - R9
      - With all of the top's flops on ``shift_a``, phase A carries about

@@ -81,7 +81,9 @@ Detailed route
 ==============
 
 The first pass of detailed routing reached 10% in 6 minutes with 8,925
-markers. Its result is given in the README.
+markers and 30% after about 30 minutes with 42,771, and was stopped then
+to leave the machine to the partition's rebuild (run 13). At that rate the
+first pass alone would take over an hour and a half.
 
 What is next
 ============

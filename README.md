@@ -12,17 +12,15 @@ the shift clock generator for staggered-shift scan.
 
 ![gpe_pipe after routing](runs/gpe_pipe_routed.png)
 
-The picture shows the routed `gpe_pipe` of run 09 (commit `0b34f9d`): rule
+The picture shows the routed `gpe_pipe` of run 13 (commit `742605e`): rule
 macros in blue, matrix banks in green, counter macros in orange, flops in
 purple, buffers and hold cells in yellow.
 
-**Status: not signed off.** The partition is routed to GDS, and its first
-recorded `signoff run` (run 09) passes 25 checks, fails `clocks` by 3.4 ps
-of port register skew and leaves hold in capture mode (-2.9 ps) and the
-VSS drop (0.435% against 0.4%) open. The top is placed with its scan
-chains, but its clock tree stage does not build yet (run 08), so it has no
-route, GDS or sign-off run. `signoff/pending` lists every open item with
-its figure.
+**Status: not signed off.** The partition is routed to GDS and signed off
+in run 13 (commit `742605e`) with the result below. The top's clock
+trees now build (run 11), and the top is routed globally, but its
+detailed route was stopped before it finished (run 11), so it has no GDS
+or sign-off run. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -33,27 +31,31 @@ power of the specification, are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, six pipes | 6 descriptors per cycle | 6.0 | top bench `workload`, `991913a` |
-| Throughput, one pipe | 1 descriptor per cycle | 1.0 | partition bench, run 09, `0b34f9d` |
-| Verdict latency at the partition ports | at most 13 cycles | 13 (3 + 2S at S = 5) | partition bench, run 09, `0b34f9d` |
-| Partition cells (planned 22,000) | at most 44,000 | 11,257 after synthesis | sign-off `size`, run 09, `0b34f9d` |
+| Throughput, one pipe | 1 descriptor per cycle | 1.0 | partition bench, run 13 |
+| Verdict latency at the partition ports | at most 13 cycles | 13 (3 + 2S at S = 5) | partition bench, run 13 |
+| Partition cells (planned 22,000) | at most 44,000 | 11,291 after synthesis | sign-off `size`, run 13 |
 | Stage count S (3 to 5) | nearest 22,000 cells | 5 | run 01 |
-| Partition setup, sign-off | WNS not negative, every mode and corner | +0.08 ps at SS (estimate) | run 09, `0b34f9d` |
-| Partition hold, sign-off | not negative | +0.8 ps at FF in func; -2.9 ps at FF in capture, open | run 09, `0b34f9d` |
-| Partition port register skew | within 50 ps of the mean | 53.4 ps, 2 of 418 registers, open | run 09, `0b34f9d` |
-| Partition utilization | 53% | 53.0% (sign-off), 52.7% (`check_final.tcl`) | run 09, `0b34f9d` |
-| SLVT share | at most 32% of cells | 0.2% | `check_final.tcl`, run 09 |
-| Hold buffers | under 10% of cell area | 2,840 buffers, 9.6% (estimate) | `check_final.tcl`, run 09 |
-| Partition DRC, LVS, antenna, routing | clean | 0 DRC violations, LVS and routing pass | run 09, `0b34f9d` |
-| Static IR drop, partition | 0.4% | VDD within, VSS 0.435% (estimate), open | run 09, `0b34f9d` |
-| Static IR drop, top | 2.0% | not run | |
-| Top setup at SS, func, placed | WNS no worse than -50 ps at this stage | -41.9 ps with global-route views, -75.3 ps with the final views (estimates), open | run 08, `01b93a4` |
+| Partition setup, sign-off | WNS not negative, every mode and corner | +18.9 ps at SS (estimate) | run 13 |
+| Partition hold, sign-off | not negative | +2.5 ps at FF in every mode (estimate) | run 13 |
+| Partition port register skew | within 50 ps of the mean | 48.6 ps | run 13 |
+| Partition utilization | 53% | 53.1% (sign-off), 52.7% (`check_final.tcl`) | run 13 |
+| SLVT share | at most 32% of cells | 0.2% | `check_final.tcl`, run 13 |
+| Hold buffers | under 10% of cell area | 2,771 buffers, 9.3% (estimate) | `check_final.tcl`, run 13 |
+| Partition DRC, LVS, routing, equivalence | clean | pass, 0 router markers | run 13 |
+| Static IR drop, partition, workload | 0.4% | 0.296% (2.07 mV, estimate) | run 13 |
+| Static IR drop, partition, shift | 0.4% | VDD 0.119%, VSS 0.161%, 4.07 mW | `ir_shift.tcl`, run 13 |
+| Clock skew per domain and phase | at most 100 ps | partition 74.7 ps at SS (sign-off and `flat_timing.tcl` alone); hierarchy not measured | run 13 |
+| Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 13 |
+| Static IR drop, top | 2.0% | not run (no routed top) | |
+| Top setup at SS, func, placed | WNS no worse than -50 ps at this stage | -55.5 ps, TNS -148 ps, with the final views of run 10 (estimates), open | run 11, `10ba66d` |
+| Top setup and hold at the clock tree stage | | setup -162.3 ps at SS, hold +14.7 ps at FF, hold buffers 9.1% (estimates) | run 11, `10ba66d` |
+| Top clock balance, phases and partitions | | mean arrivals of 8 taps and 6 partition pins within 22 ps at SS | run 11, `10ba66d` |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
-| Clock skew per domain and phase | at most 100 ps | partition 79.5 ps (sign-off), hierarchy not measured | run 09 |
-| Scan chains | at most 200 flops | partition 32 of 71 to 72 on the final database; top 16 of 143 to 191 at placement | run 09; run 08 |
+| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 143 to 191 at placement | run 13; run 08 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Coverage, lines and branches | at least 90% | partition 99.1% and 99.3% | run 09, `0b34f9d` |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 95% | run 09, `0b34f9d` |
-| Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 09, `0b34f9d` |
+| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains and BIST of six pipes with one defect pass on the placed top with the final partition netlist; not run on a final top | `sim_top_netlist.py`, `943a890` |
+| Coverage, lines and branches | at least 90% | partition 99.1% and 99.3% | run 13 |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 95% | run 13 |
 
 ## What is closed and what is open
 
@@ -66,29 +68,28 @@ Closed:
   passes at both levels, the top's with the partition's Liberty views.
 - The partition through scan stitching, clock tree, routing, final
   database, GDS and views a corner, each view written in a session with
-  that corner alone. Its sign-off checks pass but for the three items
-  below.
-- Own scripts, each seen to fail on its bad inputs in `make test-checks`:
-  `check_floorplan.tcl` and `check_final.tcl` (utilization, hold buffers,
-  SLVT, chains, channels), the netlist shift simulation through all 32
-  chains and the BIST simulation of all 15 macros with a defect each
-  (`scripts/sim_netlist.py`, passing on the final netlist), and the
-  four-state reset simulation of both levels with unknowns traced to one
-  source (`scripts/sim_reset.sh`). The netlist simulations tie the cell
-  models' unknown-clock detector off and give flop outputs a 20 ps delay.
-  The channel item of `check_final.tcl` has no bad input yet.
+  that corner alone and from constraints without drivers.
+- The top through scan stitching, placement and clock trees: the phase
+  trees are tapped by band and balanced with the partitions' clock pins
+  (run 11).
+- Own scripts, each seen to fail on its bad inputs: `check_floorplan.tcl`
+  and `check_final.tcl` (utilization, hold buffers, SLVT, chains,
+  channels), the netlist shift and BIST simulations of the partition
+  (`scripts/sim_netlist.py`) and of the top through the TAP
+  (`scripts/sim_top_netlist.py`), the four-state reset simulation of both
+  levels (`scripts/sim_reset.sh`), flat timing and clock skew through the
+  hierarchy (`scripts/flat_timing.tcl`) and the static drop in shift
+  (`scripts/ir_shift.tcl`). The netlist simulations tie the cell models'
+  unknown-clock detector off and give flop outputs a 20 ps delay. The
+  channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Partition: port register skew 53.4 ps against 50 ps, hold in capture
-  mode from `scan_en` (-2.9 ps), and the VSS drop of 0.435%. A hold ECO on
-  the routed database was tried and removed (run 09).
-- Top: placement timing misses -50 ps with the final partition views
-  (-75.3 ps, run 08). The clock tree stage does not build: the tree
-  builder copies the clock muxes' gates, or, with clocks on the mux
-  outputs, takes no slice register as a sink. So the top has no route,
-  GDS, views merge or sign-off run, and flat timing, hierarchical skew,
-  the top's IR run, the shift IR run and the top-level shift simulation
-  through the TAP are not built.
+- Top: placed WNS -55.5 ps against -50 ps (run 11). The clock tree
+  stage builds, with setup -162 ps at the tree stage. Global routing
+  overflows at the partitions' pins, and the detailed route was stopped
+  before it finished, so the top has no GDS or sign-off run, and the flat
+  timing, hierarchical skew, top IR runs and the top netlist simulations
+  have not run on a final top. `make top-final` runs those stages.
 - RTL freeze and the `die_area_um2` goal are not declared.
 
 ## Using the repository
@@ -121,7 +122,8 @@ Other targets:
 | `make views` | the partition's LEF and a Liberty view a corner |
 | `make check-final`, `make sim-netlist` | own checks of the final partition |
 | `make top-synth`, `make top-place` | the top's synthesis and placement |
-| `make top-cts` | the top's clock tree (does not build yet) |
+| `make top-cts`, `make top-final` | the top's clock trees, routing, final database and GDS |
+| `make flat-timing`, `make ir-shift-top`, `make sim-netlist-top` | own checks of the final hierarchy (each with a `-bad` target) |
 | `make signoff` | every level to GDS, `signoff run` on each and the own scripts |
 | `make image` | the placed partition's picture |
 
