@@ -36,8 +36,12 @@ pending rows of run 10, under which nothing failed any longer::
    FAIL  ir           fail pending/*: nothing fails under the pending row gpe_pipe:ir: remove the row
    SIGNOFF FAIL gpe_pipe (not signed off): 25 passed; failed: ir, slack, clocks
 
-The rows were removed and the command run again; its verdict is given in
-the README.
+The rows were removed and the command run again with ``-j 12
+--record``, which gives::
+
+   PASS  clocks       20 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS gpe_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =========================  ==============  ==============
 Figure                     run 10          run 13

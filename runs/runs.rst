@@ -35,9 +35,11 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 11   brivel_gpe  placement                  10ba66d  -55.5       -148       n/a      n/a       n/a    n/a
 11   brivel_gpe  clock tree                 10ba66d  -162.3      -43,242    +14.7    n/a       n/a    2,961
 11   brivel_gpe  global route, 3 rounds     2361b3e  -348.1      -192,141   +1.6     85,327    n/a    2,961
+12   gpe_pipe    sign-off, equiv failed     ab9e4c3  n/a         n/a        n/a      0         0      n/a
+13   gpe_pipe    sign-off, SIGNOFF PASS     742605e  +18.9 (SO)  0          +2.5 SO  0         0      2,173
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
-Rows 09 and 10 give sign-off's own figures (SO), with hold in capture
+Rows 09, 10 and 13 give sign-off's own figures (SO), with hold in capture
 mode in run 09. Run 10's flow differs from ``ab9e4c3`` in the chain-end
 choice and the SRAM clock buffers' place, which came after it. The other
 DRC figures are the router's own violation counts; run 10's one marker is

@@ -16,8 +16,9 @@ The picture shows the routed `gpe_pipe` of run 13 (commit `742605e`): rule
 macros in blue, matrix banks in green, counter macros in orange, flops in
 purple, buffers and hold cells in yellow.
 
-**Status: not signed off.** The partition is routed to GDS and signed off
-in run 13 (commit `742605e`) with the result below. The top's clock
+**Status: not signed off.** The partition `gpe_pipe` is signed off: its
+`signoff run` on the routed partition of commit `742605e` gives `SIGNOFF
+PASS gpe_pipe: 28 passed` (run 13), with the SRAM figures as estimates. The top's clock
 trees now build (run 11), and the top is routed globally, but its
 detailed route was stopped before it finished (run 11), so it has no GDS
 or sign-off run. `signoff/pending` lists every open item with its figure.
