@@ -55,12 +55,11 @@ foreach tap $taps {
 }
 set tree_nets [concat [lmap tap $taps {[[$tap findITerm Y] getNet] getName}] $plain_tree_nets]
 puts "clock taps: [llength $taps]"
+# -repair_clock_nets also buffers the trunks from the muxes to the taps
+# and partitions, which are not among the tree's nets
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -clk_nets $tree_nets \
   -repair_clock_nets -dont_use_dummy_load {*}$clock_options
 
-# The trunks from the muxes to the taps and partitions are buffered where
-# they run long
-repair_clock_nets
 delete_clock [all_clocks]
 
 read_tree_sdc
