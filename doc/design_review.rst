@@ -245,11 +245,15 @@ case is given as the plan stood before the fix.
      - high
      - Phase A is forwarded on the output port ``shift_a_out``, and
        ``scan_in``, ``scan_en`` and ``scan_out`` are constrained and driven
-       against it. The constraint is written with the scan insertion
-       (section 13).
-     - ``brivel_gpe_tb`` run shift for the port. The scan constraint is not
-       built yet.
-     - open
+       against it: the shift and capture SDCs take the inputs within 1.5 ns
+       after the falling edge of phase A and require the outputs 3.0 ns
+       before its next rising edge (section 13).
+     - ``brivel_gpe_tb`` run shift for the port; the top's netlist shift
+       (``make sim-netlist-top``) drives ``scan_in`` on the falling edge of
+       ``shift_a_out``; flat timing of run 15's final hierarchy with these
+       constraints meets setup in shift and capture at SS and FF (worst
+       +189.8 ps, SS).
+     - closed
    * - S3
      - With VDD and VSS bumps in a checkerboard, the bumps along each M9
        strap alternate rails, and a strap as wide as a pad lies under bumps

@@ -431,6 +431,13 @@ the tester times ``scan_en`` and ``scan_in`` against it and samples
 ``scan_out`` against it. Each phase is high for five core cycles and low
 for five. ``shift_a_out`` is low when ``scan_mode`` is 0.
 
+In shift and capture the tester changes ``scan_en``, ``scan_in`` and the
+functional inputs within 1.5 ns after the falling edge of ``shift_a_out``,
+which comes 2.0 ns after phase C rises, so every phase takes the change at
+its next rising edge. It samples ``scan_out`` and the functional outputs
+at the next rising edge of ``shift_a_out``; they are valid 3.0 ns before
+it.
+
 4.5 Resets
 ----------
 

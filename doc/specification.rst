@@ -630,7 +630,13 @@ shift.
 The shift phases come from a divider whose phase the tester cannot see.
 Phase A is therefore forwarded on the output port ``shift_a_out``, and
 ``scan_in``, ``scan_en`` and ``scan_out`` are constrained and driven
-against it. That constraint is written with the scan insertion.
+against it. The shift and capture constraints take the inputs within
+1.5 ns after the falling edge of phase A, after phase C has risen, so that
+phases A, B and C all take a changed input at their next rising edges, and
+require the outputs 3.0 ns before the next rising edge of phase A. Taken
+after the rising edge of phase A instead, an input would reach phases B
+and C one cycle ahead of phase A, and the top's flat timing failed by up
+to 5.7 ns on such paths (run 15).
 
 14. Verification
 ================

@@ -72,12 +72,15 @@ modes     = ["func", "bist"]
 output_ns = [0.0, 0.5]
 
 # In scan modes every scanned port is timed against phase A, which the
-# tester sees on shift_a_out. Phase C launches 3.0 ns after phase A, so
-# outputs get 30% of the 10 ns period and inputs 40%.
+# tester sees on shift_a_out. The tester drives inputs within 1.5 ns after
+# phase A falls (the SDC's -clock_fall), after phase C has risen, so every
+# phase takes a change at its next rising edge. It samples outputs at the
+# next rising edge of phase A; phase C launches 3.0 ns after phase A, so
+# outputs get 30% of the 10 ns period.
 [[timing.port]]
 name      = ["ahb_*", "pipe*_desc_*", "pipe*_verdict_*", "scan_en", "scan_in*", "scan_out*"]
 modes     = ["shift", "capture"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.0, 1.5]
 output_ns = [0.0, 3.0]
 
 # shift_a_out leaves a core clock register and is timed as a core output

@@ -106,15 +106,21 @@ set_load 10 $outputs
 # ============================================================================
 
 # The tester times every scanned port against phase A, which it sees on
-# shift_a_out. Phase C launches 3.0 ns after phase A, so outputs get 30% of
-# the period and inputs 40%, which leaves each phase at least 4 ns for the
-# top's wires and the partitions' own 60% and 70% shares.
+# shift_a_out. It drives the inputs within 1.5 ns after the falling edge of
+# phase A, 5 ns after its rising edge and 2.0 ns after phase C rises, so
+# that every phase takes a changed input at its first rising edge after the
+# change: phase A at 10 ns, B at 11.5 ns and C at 13 ns. Driven after the
+# rising edge instead, an input would reach phase A one cycle later than
+# phases B and C, and in timing a phase B or C register would have to take
+# it 1.5 or 3.0 ns after phase A rises. The tester samples the outputs at
+# the next rising edge of phase A; phase C launches 3.0 ns after phase A,
+# so outputs get 30% of the period.
 set shift_inputs  [get_ports {scan_in* pipe*_desc_valid pipe*_desc_data* pipe*_verdict_ready ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set shift_outputs [get_ports {scan_out* pipe*_desc_ready pipe*_verdict_valid pipe*_verdict_data* ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
 set shift_outside [at_mean_arrival shift_a]
-set_input_delay  {*}$shift_outside -max [expr {0.4 * $shift_period}] $shift_inputs
-set_input_delay  {*}$shift_outside -min 0                            $shift_inputs
+set_input_delay  {*}$shift_outside -clock_fall -max [expr {0.15 * $shift_period}] $shift_inputs
+set_input_delay  {*}$shift_outside -clock_fall -min 0                             $shift_inputs
 set_output_delay {*}$shift_outside -max [expr {0.3 * $shift_period}] $shift_outputs
 set_output_delay {*}$shift_outside -min 0                            $shift_outputs
 
