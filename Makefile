@@ -30,7 +30,7 @@ export DESIGN NUM_STAGES THREADS BUILD RTL
 OPENROAD   := openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: all synth synth-sweep floorplan pdn global-place place cts global-route route final publish views ci-place \
-        check-place check-floorplan check-final check-floorplan-bad test-checks signoff sim-reset sim-netlist sim-netlist-place sim-netlist-bad \
+        check-place check-floorplan check-final check-floorplan-bad gds-merge-bad test-checks signoff sim-reset sim-netlist sim-netlist-place sim-netlist-bad \
         image clean FORCE
 
 all: place
@@ -212,7 +212,15 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.key
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.key
 	$(call run,views_$*,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$* VIEWS=$(VIEWS) $(OPENROAD) flow/lib/abstract.tcl)
 
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+# The registers' mean clock arrival, which the top's tree balance takes
+# for the partition's own share
+$(VIEWS)/$(DESIGN)_%.latency: $(BUILD)/views.key flow/lib/block_latency.tcl
+	$(call run,latency_$*,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$* LATENCY=$@ $(OPENROAD) flow/lib/block_latency.tcl)
+
+# Only a routed block has a built tree whose arrival the top balances
+VIEW_LATENCY := $(if $(filter 5_2_% 6_%,$(ABSTRACT_SOURCE)),$(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).latency))
+
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEW_LATENCY)
 	@ls -l $^
 
 # ============================================================================
@@ -294,6 +302,13 @@ sim-netlist-bad: $(BUILD)/3_1_global_place.odb
 sim-reset: $(BUILD)/1_synth.v
 	scripts/sim_reset.sh --pipe $(BUILD)/1_synth.v --top build/brivel_gpe/synth/brivel_gpe.v
 
+# The top's GDS merge compares each block's tree with the block's own GDS
+gds-merge-bad: build/gpe_pipe/final/gpe_pipe.gds
+	@mkdir -p build/tests
+	klayout -zz -rd in_gds=$< -rd out_gds=build/tests/gpe_pipe_doubled.gds -r tests/cases/gds_doubled_cell.py
+	$(call expect_failure,block GDS comparison,klayout -zz -rd verify_only=1 -rd in_gds=build/tests/gpe_pipe_doubled.gds \
+	  -rd blocks=gpe_pipe=$(abspath $<) -r flow/lib/merge_gds.py,shapes differ)
+
 check-floorplan-bad:
 	$(call expect_failure,floorplan orientation,env LAYOUT=$(BAD_FLOORPLAN) $(OPENROAD) scripts/check_floorplan.tcl,orientation  FAIL)
 	$(call expect_failure,floorplan pin side,env LAYOUT=$(BAD_FLOORPLAN) $(OPENROAD) scripts/check_floorplan.tcl,desc_valid on east)
@@ -320,8 +335,10 @@ signoff:
 	run $(MAKE) --no-print-directory flat-timing-bad; \
 	run $(MAKE) --no-print-directory ir-shift-top; \
 	run $(MAKE) --no-print-directory ir-shift-bad; \
+	run $(MAKE) --no-print-directory ir-shift-top-bad; \
 	run $(MAKE) --no-print-directory sim-netlist-top; \
 	run $(MAKE) --no-print-directory sim-netlist-top-bad; \
+	run $(MAKE) --no-print-directory gds-merge-bad; \
 	exit $$failed
 
 # ============================================================================

@@ -20,7 +20,7 @@ IR_TOP_ENV  := env DESIGN=brivel_gpe NUM_STAGES=$(NUM_STAGES) BUILD=build/brivel
                BLOCK_VIEWS=$(IR_TOP_VIEWS) LAYOUT=$(IR_TOP_LAYOUT) LIMIT_PCT=$(call ir_limit,brivel_gpe) \
                BUMPS=$(IR_TOP_BUMPS) BLOCK_POWER=$(IR_SHIFT_OUT)/gpe_pipe/shift_power.txt
 
-.PHONY: ir-shift ir-shift-top ir-shift-bad
+.PHONY: ir-shift ir-shift-top ir-shift-bad ir-shift-top-bad
 
 # Runs one level into its log and shows the verdicts
 define ir_shift_run
@@ -41,3 +41,8 @@ ir-shift-top: ir-shift
 ir-shift-bad:
 	$(call expect_failure,shift drop on one supply pin,$(IR_PIPE_ENV) IR_OUT=$(IR_SHIFT_OUT)/bad \
 	  IR_HOOK=tests/cases/ir_one_supply_pin.tcl $(IR_OPENROAD) scripts/ir_shift.tcl,drop_VSS       FAIL)
+
+# The top's bump points must lie on their straps
+ir-shift-top-bad: ir-shift
+	$(call expect_failure,top bump point off its strap,$(patsubst BUMPS=%,BUMPS=tests/cases/bumps_off_strap.toml,$(IR_TOP_ENV)) \
+	  IR_OUT=$(IR_SHIFT_OUT)/top_bad $(IR_OPENROAD) scripts/ir_shift.tcl,sources_VSS    FAIL)

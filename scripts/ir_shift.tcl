@@ -265,7 +265,7 @@ if {[info exists ::env(BUMPS)]} {
   dict set points VSS {}
   while {[gets $channel line] >= 0} {
     set line [string trim $line]
-    if {$line eq "" || [string match "#*" $line] || $line eq "\]"} continue
+    if {$line eq "" || [string match "#*" $line] || $line in {"\]" "\[power\]"}} continue
     if {[regexp {^sources\.(\w+) = \[$} $line -> net_name]} continue
     if {![regexp {^\["(\w+)", ([-0-9.]+), ([-0-9.]+)\],?$} $line -> layer x y] || $net_name ni {VDD VSS}} {
       error "$::env(BUMPS): unparsed line: $line"
@@ -276,6 +276,44 @@ if {[info exists ::env(BUMPS)]} {
     dict lappend points $net_name [list $x $y]
   }
   close $channel
+  # Each point must lie on a strap of its own net on that layer: the
+  # analysis takes a point off the metal without a word, and in run 15 a
+  # third of the points lay beside their straps.
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq $bump_strap_layer} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set off {}
+    foreach point [dict get $points $net_name] {
+      lassign $point x y
+      set x [expr {round($x * $dbu)}]
+      set y [expr {round($y * $dbu)}]
+      set on 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set on 1
+          break
+        }
+      }
+      if {!$on} {
+        lappend off $point
+      }
+    }
+    verdict sources_$net_name [expr {[llength $off] == 0}] \
+      "[llength $off] of [llength [dict get $points $net_name]] bump points off the $net_name straps on $bump_strap_layer[expr {[llength $off] ? ", first at [lindex $off 0]" : ""}]"
+  }
+  if {$failures} {
+    puts "$failures failed: no drop is computed from points off the metal"
+    exit 1
+  }
   foreach net_name {VDD VSS} {
     if {[llength [dict get $points $net_name]] == 0} {
       error "$::env(BUMPS) lists no $net_name source"

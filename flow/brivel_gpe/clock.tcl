@@ -26,6 +26,11 @@ set clock_pad_master BUFx4_ASAP7_75t_L
 set clock_balance_tolerance_ps 15
 set clock_balance_rounds 6
 
+# In shift the fabric mux passes phase A: its registers are balanced with
+# phase A's under the shift constraints (clock_trunk.tcl)
+set shift_sdc        constraints/brivel_gpe/shift.sdc
+set shift_fabric_mux u_clock_mux_fabric.u_output_gate
+
 # Stage loads read the partitions' views as well
 proc load_stage {database corners} {
   load_top_stage $database $corners
@@ -56,6 +61,12 @@ set slew_margin_pct 10
 # long nets up, thirty rounds ended without overflow in 4 minutes.
 set global_route_adjustments {M2 0.6 M3 0.4 M4-M7 0.25}
 set global_route_options {-allow_congestion -congestion_iterations 30}
+
+# The setup repair there keeps every buffer: in run 16 its first buffer
+# removal left a vertical edge's usage below zero in the incremental route
+# (GRT-0229, usage 65534) and stopped the stage, and in run 15 it removed
+# one of the turn buffers.
+set global_route_setup_options {-skip_buffer_removal}
 
 # Repair at global route runs on these routes: in run 15 it took setup at
 # SS from -474.8 to -267.8 ps and hold at FF from -29.9 to +14.9 ps, with

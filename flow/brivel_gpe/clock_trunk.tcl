@@ -87,16 +87,20 @@ proc trunk_mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# A hardened block's clock tree delay at the setup corner, from the
-# max_clock_tree_path arc of its view
-proc trunk_block_latency {lib_file} {
-  set channel [open $lib_file]
-  set text [read $channel]
+# A hardened block's mean clock arrival at its registers from its clock
+# pin, as flow/lib/block_latency.tcl wrote it beside the views. The views'
+# max_clock_tree_path arc is shorter than that mean (138 against 206 ps at
+# SS), and balancing on it left the partitions' registers 60 to 70 ps behind
+# the top's in flat timing (run 15).
+proc trunk_block_latency {latency_file} {
+  set channel [open $latency_file]
+  set lines [split [string trim [read $channel]] "\n"]
   close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-    error "$lib_file: no max_clock_tree_path arc"
+  set values [lsearch -all -inline -not -regexp $lines {^\s*(#|$)}]
+  if {[llength $values] != 1 || ![string is double -strict [lindex $values 0]]} {
+    error "$latency_file: want one figure in ps, read '[join $values {, }]'"
   }
-  return $value
+  return [lindex $values 0]
 }
 
 # Puts a pad buffer in front of an input pin; the pad sits beside the pin's
@@ -107,8 +111,13 @@ proc trunk_pad {iterm master name} {
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set pad_net [odb::dbNet_create $block ${name}_net]
   $pad_net setSigType CLOCK
+  # A held cell (the clock muxes) is released for the reconnection alone
+  set owner [$iterm getInst]
+  set held [$owner isDoNotTouch]
+  $owner setDoNotTouch 0
   $iterm disconnect
   $iterm connect $pad_net
+  $owner setDoNotTouch $held
   [$pad findITerm A] connect $net
   [$pad findITerm Y] connect $pad_net
   lassign [$iterm getAvgXY] found x y
@@ -124,9 +133,8 @@ proc trunk_pad {iterm master name} {
 # Entries are {name input_iterm sink_pins extra_ps}. The delay of one pad
 # is taken from the previous round, and an entry is left once it lies
 # within tolerance_ps or half a pad of the latest. Returns the pads.
-proc trunk_balance {entries pad_master tolerance_ps rounds} {
+proc trunk_balance {entries pad_master tolerance_ps rounds {first_pad 0} {step 20.0}} {
   set pads {}
-  set step 20.0
   set previous [dict create]
   set added_to [dict create]
   for {set round 0} {$round <= $rounds} {incr round} {
@@ -154,9 +162,10 @@ proc trunk_balance {entries pad_master tolerance_ps rounds} {
         $round $name [dict get $arrivals $name] $deficit $step]
       # Rounded to the nearest count of pads
       set count [expr {int(round($deficit / $step))}]
-      if {$deficit <= $tolerance_ps || $count == 0 || $round == $rounds} continue
+      # An entry with no input pin is a reference and is never padded
+      if {$iterm eq "" || $deficit <= $tolerance_ps || $count == 0 || $round == $rounds} continue
       for {set index 0} {$index < $count} {incr index} {
-        set pad [trunk_pad $iterm $pad_master clkpad_[llength $pads]]
+        set pad [trunk_pad $iterm $pad_master clkpad_[expr {$first_pad + [llength $pads]}]]
         lappend pads $pad
         # The next pad goes in front of this one
         set iterm [$pad findITerm A]
@@ -170,4 +179,28 @@ proc trunk_balance {entries pad_master tolerance_ps rounds} {
     detailed_placement
   }
   return $pads
+}
+
+# In shift the fabric mux passes phase A to the fabric registers, whose
+# plain tree is far shorter than phase A's padded trunk: in run 15 they
+# were clocked 285 ps after phase A's source where phase A's registers were
+# clocked up to 1,041 ps after it, at SS, and hold from them into phase A
+# chains missed by 689 ps. Each phase mux takes its phase on A1, so pads in
+# front of the fabric mux's A1 bring the fabric registers to phase A's mean
+# arrival in shift and leave the functional clock as it is. The session
+# holds the shift constraints (cts_shift.tcl). Returns the pads.
+proc trunk_balance_shift {fabric_mux phase_taps pad_master tolerance_ps rounds first_pad} {
+  set block [ord::get_db_block]
+  set phase_sinks {}
+  foreach tap $phase_taps {
+    lappend phase_sinks {*}[trunk_tap_sinks $tap]
+  }
+  set fabric_inst [$block findInst $fabric_mux]
+  # Phase A is the reference: padding it would move it against phases B and
+  # C. The first round takes a pad for 30 ps, more than one gives (25.8 ps
+  # at SS in run 16), so that it stops short of phase A rather than beyond.
+  set entries [list \
+    [list phase_a "" $phase_sinks 0.0] \
+    [list fabric [$fabric_inst findITerm A1] [trunk_tap_sinks $fabric_inst] 0.0]]
+  return [trunk_balance $entries $pad_master $tolerance_ps $rounds $first_pad 30.0]
 }

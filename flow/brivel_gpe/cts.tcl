@@ -1,6 +1,12 @@
 # ============================================================================
-# cts.tcl : brivel_gpe clock trees below the muxes, then repair
+# cts.tcl : brivel_gpe clock trees below the muxes, balanced in func
 # ============================================================================
+
+# The tree stage runs in three sessions: this one builds the trees and
+# balances them under the functional constraints, cts_shift.tcl balances
+# the fabric registers with phase A under the shift constraints, and
+# cts_repair.tcl repairs. An input delay with a reference pin cannot be
+# replaced in a session, so each set of constraints gets its own.
 
 source flow/lib/common.tcl
 source flow/brivel_gpe/clock.tcl
@@ -67,8 +73,8 @@ detailed_placement
 
 # Balance: every tap's registers and every partition's registers of the
 # three phases to one mean arrival at the setup corner
-set block_latency [trunk_block_latency [file join $view_folder gpe_pipe_$setup_corner.lib]]
-puts "partition clock tree delay from its view: $block_latency ps"
+set block_latency [trunk_block_latency [file join $view_folder gpe_pipe_$setup_corner.latency]]
+puts "partition registers' mean clock arrival from its pin: $block_latency ps"
 set entries {}
 foreach tap $taps {
   lappend entries [list [$tap getName] [$tap findITerm A] [trunk_tap_sinks $tap] 0.0]
@@ -79,30 +85,6 @@ foreach iterm $block_clock_pins {
 }
 set pads [trunk_balance $entries $clock_pad_master $clock_balance_tolerance_ps $clock_balance_rounds]
 puts "clock pads: [llength $pads]"
-# Supplies first: the supply connection skips cells held from repair
+
 global_connect
-foreach inst [concat $taps $pads] {
-  $inst setPlacementStatus FIRM
-  set_dont_touch [get_cells [$inst getName]]
-}
-estimate_parasitics -placement
-
-report_stage 4_1_cts
-report_clock_stage 4_1_cts
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -skip_gate_cloning
-set_dont_use $hold_cells
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_stage 4_2_cts_repair
-report_clock_stage 4_2_cts_repair
-save_stage 4_cts
+write_db $build/4_0_cts_trees.odb

@@ -130,8 +130,12 @@ set block_connects {
   {M6 M7} {0.34 0.08}
 }
 
-# M9 straps are as wide as a bump pad and lie under each bump column
-set bump_strap_layer  M9
+# Each bump column lies over five M9 straps of its rail, 1.6 um wide and
+# 4 um apart, which span its pad: M9 may be at most 2 um wide, and the pad
+# wide straps of runs 05 to 15 broke that rule (19 markers in run 15).
+set bump_strap_layer    M9
+set bump_strap_width    1.6
+set bump_strap_offsets  {-8 -4 0 4 8}
 
 # ============================================================================
 # Routing

@@ -12,7 +12,7 @@ TOP_ENV     := env DESIGN=brivel_gpe NUM_STAGES=$(NUM_STAGES) BUILD=$(TOP_BUILD)
 TOP_BLOCK   := $(TOP_VIEWS)/gpe_pipe.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/gpe_pipe_$(corner).lib)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route \
-        top-final top-publish top-image
+        top-final top-publish top-bumps top-image
 
 # Runs one tool into the top's logs and keeps the wall time
 define top_run
@@ -87,12 +87,16 @@ top-place: $(TOP_BUILD)/3_2_place.odb
 
 # The partition's global route, route and final scripts serve the top,
 # whose clock.tcl loads the partitions' views with every stage
-$(TOP_BUILD)/cts.key: $(TOP_BUILD)/3_2_place.odb flow/brivel_gpe/cts.tcl flow/brivel_gpe/clock.tcl flow/brivel_gpe/clock_trunk.tcl flow/lib/top.tcl \
-                      $(TOP_SDC) $(TOP_SETUP) FORCE
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/3_2_place.odb flow/brivel_gpe/cts.tcl flow/brivel_gpe/cts_shift.tcl flow/brivel_gpe/cts_repair.tcl \
+                      flow/brivel_gpe/clock.tcl flow/brivel_gpe/clock_trunk.tcl flow/lib/top.tcl \
+                      $(TOP_VIEWS)/gpe_pipe_ss.latency $(TOP_SDC) $(TOP_SETUP) FORCE
 	$(call stage_key,)
 
+# Three sessions, one for each set of constraints (cts.tcl)
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.key
-	$(call top_run,4_cts,$(TOP_ENV) $(OPENROAD) flow/brivel_gpe/cts.tcl)
+	$(call top_run,4_0_cts_trees,$(TOP_ENV) $(OPENROAD) flow/brivel_gpe/cts.tcl)
+	$(call top_run,4_0_cts_shift,$(TOP_ENV) $(OPENROAD) flow/brivel_gpe/cts_shift.tcl)
+	$(call top_run,4_cts,$(TOP_ENV) $(OPENROAD) flow/brivel_gpe/cts_repair.tcl)
 
 $(TOP_BUILD)/global_route.key: $(TOP_BUILD)/4_cts.odb flow/lib/global_route.tcl flow/brivel_gpe/clock.tcl \
                                $(TOP_SDC) $(TOP_SETUP) FORCE
@@ -124,7 +128,7 @@ $(TOP_BUILD)/final.key: $(TOP_BUILD)/5_2_route.odb flow/lib/final.tcl flow/lib/g
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.key
 	$(call top_run,6_final,$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS) flow/lib/gds.sh flow/lib/merge_gds.py
 	$(call top_run,6_gds,bash flow/lib/gds.sh brivel_gpe $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds \
 	  $(TOP_VIEWS)/gpe_pipe.lef $(TOP_BLOCK_GDS))
 
@@ -142,7 +146,13 @@ $(TOP_PUBLISH)/scan_chains.txt: $(TOP_BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/scan_chains.txt $@
 
-top-publish: $(foreach suffix,odb gds def v,$(TOP_PUBLISH)/brivel_gpe.$(suffix)) $(TOP_PUBLISH)/scan_chains.txt
+# Sign-off reads the bump sources from the committed copy of the grid
+# stage's list, which must be the same
+top-bumps: $(TOP_BUILD)/2_2_pdn.odb
+	@cmp -s $(TOP_BUILD)/bumps.toml signoff/brivel_gpe.bumps.toml || \
+	  { echo "signoff/brivel_gpe.bumps.toml differs from $(TOP_BUILD)/bumps.toml: copy it and commit"; exit 1; }
+
+top-publish: $(foreach suffix,odb gds def v,$(TOP_PUBLISH)/brivel_gpe.$(suffix)) $(TOP_PUBLISH)/scan_chains.txt top-bumps
 
 # ============================================================================
 # Picture

@@ -25,15 +25,27 @@ set clock_tree [regexp {^[456]_} $source]
 set ::clock_tree_built $clock_tree
 set ::block_views 1
 
+# A routed block is extracted before the corner and the flow's layer RC are
+# set, as for flat timing (scripts/extract_spef.tcl), and the SPEF read
+# back. Extracted after them, the partition's clock tree read 134 ps at SS
+# where flat timing and the sign-off's own extraction read over 200 ps, so
+# the views of run 13 were optimistic.
+set routed [regexp {^(5_2_|6_)} $source]
+if {$routed} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  set spef $views/${design_name}_$corner.spef
+  write_spef $spef
+}
 read_corners $corner
 read_flow_sdc
-set_flow_rc
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
-if {[regexp {^(5_2_|6_)} $source]} {
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+if {$routed} {
+  read_spef $spef
+  file delete $spef
 } else {
+  set_flow_rc
   estimate_parasitics -placement
 }
 

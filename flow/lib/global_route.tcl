@@ -38,13 +38,17 @@ report_clock_stage 5_0_global_route
 # Wire loads from the routes replace the placement estimate, so setup and
 # hold are repaired again and the changed nets rerouted. A level may leave
 # this repair out (global_route_repair 0) and keep its tree stage's repair.
+# A level may add options to the setup repair (global_route_setup_options).
 if {![info exists global_route_repair]} {
   set global_route_repair 1
+}
+if {![info exists global_route_setup_options]} {
+  set global_route_setup_options {}
 }
 if {$global_route_repair} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 {*}$global_route_setup_options
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
   set_dont_use $hold_cells
