@@ -29,6 +29,11 @@ set fixed_cells {
 }
 set kept_registers {shift_a_q shift_a_copy_q}
 
+# The net from the tester's phase A copy to its held driver: repair cannot
+# buffer it in front of a held cell, and in run 16 the placement's repair
+# stopped trying (RSZ-3006)
+set fixed_nets {u_shift_gen.shift_a_copy_q}
+
 # ============================================================================
 # Floorplan
 # ============================================================================

@@ -29,6 +29,12 @@ proc protect_fixed_cells {} {
   foreach cell $fixed_cells {
     set_dont_touch [get_cells *.$cell]
   }
+  # Nets into held cells that repair must leave alone, where a level names them
+  if {[info exists ::fixed_nets]} {
+    foreach net $::fixed_nets {
+      set_dont_touch [get_nets $net]
+    }
+  }
 }
 
 # The wrappers' cells had their supplies connected with the grid, before
