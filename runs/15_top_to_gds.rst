@@ -129,34 +129,68 @@ Read of the failures:
 Sign-off
 ========
 
-``signoff run signoff/brivel_gpe.toml --only placement,macros,grid,routing,
-antenna,lvs,equiv,structure,crossings,corners,parasitics,slack,clocks,
-electrical -j 8`` on the final top. By the time this record was written
-it had reported::
+A first subset run (``--only placement,...,electrical -j 8``) was stopped
+after equiv, structure, antenna and LVS had reported; LVS stopped at
+``gds/cells``: "gpe_pipe is not drawn as in its library". The cause, read
+from the GDS: the flow's ``def2stream.py`` reads every GDS into one layout,
+and KLayout adds a cell's content to any cell of the same name, so every
+standard cell inside ``gpe_pipe`` was drawn twice and the partition's and
+the top's ``VIA_VIA45_1_2_58_58`` (with other cuts) became their union.
+``flow/lib/merge_gds.py`` (``d3e2cfe``) merged the GDS again from this
+run's DEF, keeping each block as drawn.
 
-   FAIL  equiv        6 of 7 items passed   (the failing item is the pending row, under which nothing fails)
-   OPEN  structure    5 of 6 items passed   (121 unread inputs not listed under [[allow]])
-   FAIL  antenna      0 of 1 items passed   (the pending row; note: the kit has no antenna rules)
-   OPEN  lvs          1 of 3 items passed   (gds/cells: gpe_pipe is not drawn as in its library)
+Whole run
+---------
 
-The other checks of that run had not ended, and no whole sign-off run of
-the top was made. ``signoff/brivel_gpe.toml`` has since listed the unread
-inputs under ``[[allow]]`` with their reason, and ``signoff run --only
-structure`` on the same final top then passed 7 of 8 items, the eighth
-being the stale pending row, which was removed. The top's shift
-drop (``make ir-shift-top``) had not given its top result either: its
-first attempt ended with make's status 2 and no top log, and a second was
-still running.
+``signoff run signoff/brivel_gpe.toml`` (every check, default threads) on
+this run's final database with the GDS merged again, the configuration and
+SDCs of ``036d064`` (the scan port constraints) and the partition views of
+``d3e2cfe`` (extracted before the corner is set), so timing reads the
+partition slower than this layout was repaired for. It ran beside run 16,
+and after 3.6 hours, during its routing check, the kernel's out-of-memory
+killer ended it (18.6 GB resident, with run 16's detailed route on the
+machine): routing, levels, goals, faults and record never reported, and
+no report.json was written. The summary lines it printed::
 
-What is next
-============
+   PASS  lock, size, structure, design, equiv, bench, coverage, mutants,
+         constrained, exceptions
+   FAIL  rtl, gatesim, placement, lvs, macros, power, parasitics, corners
+         (each only on its stale pending row: nothing fails under it)
+   N/A   antenna       the kit has no antenna rules
+   OPEN  grid          5 of 7: VDD and VSS have no block pin and no power.sources
+   OPEN  crossings     3 of 6: 264 crossings in func and bist, 295 in capture unlisted
+   OPEN  drc           3 of 6 (615 of 3,072 windows): M9.W.5 19, M4.S.2 90, M4.W.3 422 markers
+   OPEN  ir            0 of 2: no power.sources
+   OPEN  electrical    12 of 25: slew over 0.32 ns on 72 pins at SS (worst 0.419 ns)
+   OPEN  slack         48 of 72: setup -317.7 ps SS func; hold -107.6 ps SS, -72.5 ps FF func
+   OPEN  clocks        40 of 56: clk drives the shift generator with no tree;
+                       core_clk port register skew 753.8 ps at SS
+   FAIL  sdc           36 of 40: shift_a_out's output delay against the mean arrival
 
-* Place each top chain's scan ports on the south edge below its head and
-  tail, or end the chains in the spine, for the scan input and output
-  paths.
-* Balance the fabric tree with phase A in the shift modes, and build a
-  repaired tree for ``scan_en``.
-* Read the LVS cell mismatch of ``gpe_pipe``: the merged partition GDS
-  against its LEF view.
-* The long corridor paths (verdicts to the east slices, ``desc_ready`` to
-  the west slices) at global route.
+LVS passes on the merged GDS (metal and vias traced to the cells' pins;
+the kit has no LVS deck, and ``gpe_pipe`` is traced to its pins, not
+inside). The mutants check passes with four survivors noted, in
+``gpe_sram_counter.sv`` line 33 (two), ``gpe_command.sv`` line 94 and
+``gpe_bist.sv`` line 100.
+
+Read of the misses:
+
+* grid, ir: the bump list was written to the build only. Since
+  ``d3e2cfe`` the configuration includes its committed copy. Checking the
+  points against the straps showed 339 of the 1,017 off the metal: pdngen
+  places a strap's centre at its offset, and the flow gave it the strap's
+  edge, so the 20 um M9 straps lay 10 um west of their bump columns since
+  run 05. That is also why the top's own shift drop read VSS 66.6%.
+* drc: the M9 straps were 20 um wide where M9 allows 2 um. The M4 markers
+  lie inside ``u_pipe1``, where its two ``u_front.g_bank`` SRAMs abut (the
+  partition's own layout); the partition's run 13 sampled other windows.
+* clocks, sdc: the shift generator's ten registers sit on ``clk`` ahead of
+  the muxes, with no tree. Sign-off wants a tree, port registers within
+  50 ps of the mean (``shift_a_copy_q`` drives ``shift_a_out``) and port
+  budgets from the mean arrival.
+* slack: the hold misses run from the top's scan inputs into the
+  partitions' scan inputs in func, where the new views ask more hold than
+  this layout was repaired for.
+* crossings: the configuration listed none. Entries were added
+  (``255e2cc``); ``signoff run --only crossings`` on this layout then
+  passed every item but the stale pending row.

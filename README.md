@@ -18,13 +18,15 @@ purple, buffers and hold cells in yellow.
 
 **Status: not signed off.** The partition `gpe_pipe` is signed off: its
 `signoff run` on the routed partition of commit `742605e` gives `SIGNOFF
-PASS gpe_pipe: 28 passed` (run 13), with the SRAM figures as estimates. The
-top now routes globally without overflow (run 15, `3c9eb75`) and meets its
-placement goal, but misses setup by 268 ps at global route. It is routed
-with no router violation and has a final database and GDS with the six
-partitions merged (run 15), but no whole sign-off run yet; its flat timing
-fails and its LVS stops on the partition cell (run 15).
-`signoff/pending` lists every open item with its figure.
+PASS gpe_pipe: 28 passed` (run 13), with the SRAM figures as estimates.
+The top has had one `signoff run` of every check, on the final top of run
+15 with its GDS merged again (runs/15_top_to_gds.rst); the kernel's
+out-of-memory killer ended it during its routing check, so routing,
+levels, goals and record never reported. LVS, equivalence, structure and
+placement pass; grid, IR, DRC, slack, clocks, electrical and sdc miss.
+The top was rebuilt as run 16 (`f6874e0`) with the fixes that run called
+for (bump straps, partition views, shift balance); run 16 has no sign-off
+run yet. `signoff/pending` lists every open item with its figure.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -56,17 +58,19 @@ power of the specification, are estimates.
 | Static IR drop, partition, shift | 0.4% | VDD 0.119%, VSS 0.161%, 4.07 mW | `ir_shift.tcl`, run 13 |
 | Clock skew per domain and phase | at most 100 ps | partition 74.7 ps at SS (sign-off and `flat_timing.tcl` alone); hierarchy not measured | run 13 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 13 |
-| Static IR drop, top | 2.0% | not run (no routed top) | |
+| Static IR drop, top | 2.0% | no figure: run 15's bump points lay off their straps (fixed in run 16) | sign-off, run 15 |
 | Top setup at SS, func, placed | WNS no worse than -50 ps at this stage | -36.1 ps, TNS -3,120 ps (estimate) | run 15, `abdec62` |
 | Top setup and hold at the clock tree stage | | setup -160.8 ps at SS, hold +14.9 ps at FF, hold buffers 8.2% (estimates) | run 15, `abdec62` |
 | Top setup and hold at global route | | setup -267.8 ps at SS, hold +14.9 ps at FF, hold buffers 9.4%, no overflow (estimates) | run 15, `3c9eb75` |
-| Top clock balance, phases and partitions | | mean arrivals of 8 taps and 6 partition pins within 22 ps at SS | run 11, `10ba66d` |
+| Top setup and hold, rebuilt on the extracted views | | placed -49.4 ps; tree stage -238.2 ps, hold +14.8 ps at FF; global route -356.0 ps, hold +15.0 ps, hold buffers 7.8%, no overflow (estimates) | run 16, `f6874e0` |
+| Top clock balance, phases and partitions | | mean arrivals of 8 taps and 6 partition pins within 22.0 ps at SS; fabric registers 8.7 ps from phase A's mean in shift | run 16, `f6874e0` |
+| Top sign-off, every check | SIGNOFF PASS | not signed off: LVS, equivalence, structure, placement pass; grid, IR, DRC, slack (setup -317.7 ps SS, hold -72.5 ps FF), clocks, electrical, sdc miss; routing, levels, goals, record not reported (run killed for memory) | run 15 layout, configuration of `036d064` |
 | Partition die | at most 25,862.4 um2 (goal from RTL freeze) | 25,862.35 um2 | run 13 |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
 | Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 143 to 191 | run 13; run 15 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
 | Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists | `sim_top_netlist.py`, run 15 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: setup -202.2 ps (SS func), hold -67.1 ps (FF func), shift hold -689.1 ps, phase A spread 756.2 ps (estimates) | `flat_timing.tcl`, run 15 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: setup -202.2 ps (SS func), hold -67.1 ps (FF func), shift hold -689.1 ps, phase A spread 756.2 ps; shift and capture setup +189.8 ps with the scan port constraints of `036d064` (estimates) | `flat_timing.tcl`, run 15 |
 | Top routing, antenna | clean | 0 router violations, 0 antenna violations | run 15, `3c9eb75` |
 | Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops, at most 12 um | 9.4%, 13.4%, 16 chains of 143 to 191, 12.0 um | `check_final.tcl`, run 15 |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3%; top 99.5% and 99.0% | `signoff run --only lock,design,bench,mutants,coverage` on the frozen RTL (CI dry run of `97e0d39`) |
@@ -84,11 +88,17 @@ Closed:
 - The partition through scan stitching, clock tree, routing, final
   database, GDS and views a corner, each view written in a session with
   that corner alone and from constraints without drivers.
-- The top through scan stitching, placement, clock trees and global
-  route: descriptor and verdict pins beside the corridor, turn buffers at
-  the channels' mouths, placed WNS -36.1 ps against the -50 ps goal, phase
-  trees tapped by band and balanced with the partitions' clock pins, and a
-  global route without overflow (run 15).
+- The top through scan stitching, placement, clock trees, routing, final
+  database and GDS (run 15), with the six partition GDS merged as drawn
+  (`flow/lib/merge_gds.py`), and one whole sign-off run on it. Rebuilt as
+  run 16 on partition views extracted as flat timing extracts them, with
+  the bump straps on their columns and the fabric registers balanced with
+  phase A in shift.
+- The scan port contract: the tester drives the scanned inputs within
+  1.5 ns after phase A falls and samples outputs at its next rising edge
+  (interface specification, section 4.4; design review S2).
+- The top's clock-domain crossings, listed in `signoff/brivel_gpe.toml`
+  (`signoff run --only crossings` passes on run 15's top).
 - RTL freeze (tag `rtl-freeze`) and the partition die goal.
 - Own scripts, each seen to fail on its bad inputs: `check_floorplan.tcl`
   and `check_final.tcl` (utilization, hold buffers, SLVT, chains,
@@ -97,23 +107,26 @@ Closed:
   (`scripts/sim_top_netlist.py`), the four-state reset simulation of both
   levels (`scripts/sim_reset.sh`), flat timing and clock skew through the
   hierarchy (`scripts/flat_timing.tcl`) and the static drop in shift
-  (`scripts/ir_shift.tcl`). The netlist simulations tie the cell models'
-  unknown-clock detector off and give flop outputs a 20 ps delay. The
-  channel item of `check_final.tcl` has no bad input yet.
+  (`scripts/ir_shift.tcl`, which also fails on a bump point off its
+  strap), and the top's GDS merge, which compares each partition's cells
+  with the partition's own GDS. The netlist simulations tie the cell
+  models' unknown-clock detector off and give flop outputs a 20 ps delay.
+  The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Top: setup at SS misses by 160.8 ps at the tree stage and 267.8 ps at
-  global route (run 15): the top's scan inputs to chain heads up to 900 um
-  away, the verdicts of `u_pipe1` and `u_pipe2` to the east slices, and
-  `u_pipe5`'s ready back to the west slices. Flat timing of the final
-  hierarchy fails in every mode (run 15): shift hold between the fabric
-  tree and phase A, capture setup on `scan_en`, clock spread per phase
-  beyond 100 ps.
-- The top has no whole sign-off run. A run of its layout and timing
-  checks on run 15 passed equivalence and antenna and stopped LVS at the
-  partition cell; the others had not ended when this was written. The
-  top's IR runs (function and shift) have not given a result on the final
-  top.
+- Top sign-off (whole run on run 15): grid and IR had no bump sources
+  (included since `d3e2cfe`); DRC finds M9 straps over M9's 2 um width
+  (1.6 um since run 16) and M4 spacing and width markers inside
+  `u_pipe1` where two SRAMs abut, which is the partition's own layout;
+  setup -317.7 ps at SS and hold -72.5 ps at FF in func on the new views;
+  the shift generator's registers sit on `clk` with no tree, so
+  `core_clk`'s port registers spread by 753.8 ps and `shift_a_out`'s budget
+  is not counted from the mean arrival; slew over 0.32 ns on 72 pins.
+- Run 16 has no whole sign-off run, and its flat timing, IR and netlist
+  simulations are as its record gives them.
+- Flat timing of the hierarchy fails (run 15): func setup and hold, shift
+  hold between the fabric tree and phase A (balanced in run 16), clock
+  spread per phase beyond 100 ps.
 
 ## Using the repository
 
@@ -147,6 +160,7 @@ Other targets:
 | `make top-synth`, `make top-place` | the top's synthesis and placement |
 | `make top-cts`, `make top-final` | the top's clock trees, routing, final database and GDS |
 | `make flat-timing`, `make ir-shift-top`, `make sim-netlist-top` | own checks of the final hierarchy (each with a `-bad` target) |
+| `make gds-merge-bad` | the top's GDS merge check on a partition GDS with one cell drawn twice |
 | `make signoff` | every level to GDS, `signoff run` on each and the own scripts |
 | `make image` | the placed partition's picture |
 
