@@ -52,3 +52,60 @@ Clock trees: eight taps and six partition pins within 22.0 ps of each other
 at SS (945.1 to 967.1 ps), 203 pads; in shift the fabric registers 8.7 ps
 short of phase A's mean (1,075.4 ps) after 29 pads, from 757 ps short
 before them.
+
+Detailed route, final database and GDS
+======================================
+
+``make top-route`` (ten threads) ended with no router violation (4,515
+after the first pass); ``make top-final`` reported no antenna violation,
+and the GDS merge found every cell of the ``gpe_pipe`` tree as in the
+partition's own GDS. ``make check-final DESIGN=brivel_gpe`` on the final
+top::
+
+   hold_buffers   pass 3711 buffers, 271.8 um2, 7.8% of 3500 um2 of cells (limit 10%)
+   slvt           pass 4446 of 23759 cells, 18.7% (limit 32%)
+   channels       pass 6 partitions, widest channel 12.000 um (limit 12 um)
+   chains         pass 16 chains of 143 to 191 flops (limit 200), 2578 of 2578 scan flops on a chain, 0 not ending on their own scan_out
+
+Flat timing
+===========
+
+``make -j2 flat-timing`` on the final top with the final partition of run
+13 (SPEFs extracted again) fails in every session; against run 15::
+
+   session      figure                 run 15        run 16
+   ss_func      setup                  -202.2 ps     -235.3 ps (u_pipe5 desc_ready to u_desc_slice5)
+   ss_func      hold                   -37.1 ps      -57.0 ps (pipe2_desc_data[105] to its slice register)
+   ff_func      hold                   -67.1 ps      -108.7 ps (the same input path), 1,251 endpoints
+   ss_shift     setup                  -3,289.5 ps   +93.3 ps (scan port constraints of 036d064)
+   ss_shift     hold                   -689.1 ps     -68.5 ps (request_addr[0] to cmd_addr[0] SI)
+   ff_shift     hold                   -424.5 ps     -60.2 ps
+   ss_capture   setup                  -5,656.1 ps   +93.3 ps
+   skew, SS     shift_a                756.2 ps      120.3 ps
+   skew, SS     shift_b / shift_c      165.3 / 221.1 115.0 / 148.2 ps
+   skew, FF     shift_a / b / c        482.8 / 70.5 / 127.3   129.9 / 140.5 / 90.5 ps
+   skew, SS     core_clk               922.4 ps      924.2 ps (shift generator on the root)
+
+Read: balancing the fabric registers with phase A in shift took the shift
+hold miss from 689 to 69 ps and phase A's spread from 756 to 120 ps. The
+functional hold misses are now on the descriptor inputs into the slice
+registers at the west end, at both corners, where the flow's own timing at
+global route read hold met at FF; they were not read further in this run.
+
+Netlist simulations
+===================
+
+``make sim-netlist-top`` on the final top and partition netlists (Icarus)::
+
+   shift  PASS  208 chains of 71 to 191 flops, 4 loads, 0 failed  (325 s)
+   bist   PASS  defect  none, expect  none  BIST_STATUS 041041041  (854 s)
+   bist   PASS  defect   3:9, expect   3:9  pipe 3 counter macro 2 rdata_out[32] stuck at 0  (822 s)
+   sim_top_netlist: PASS in 1167 s
+
+Not judged yet
+==============
+
+When this record was written, ``signoff run --only grid,lvs,drc -j 4``
+and ``make ir-shift-top`` on run 16's final top had not reported, so run
+16 has no sign-off figure and no top drop figure. No whole sign-off run of
+run 16 was made.

@@ -42,6 +42,10 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 15   brivel_gpe  placement, turn buffers    abdec62  -36.1       -3,120     n/a      n/a       n/a    n/a
 15   brivel_gpe  clock tree                 abdec62  -160.8      -36,027    +14.9    n/a       n/a    3,359
 15   brivel_gpe  global route, repaired     3c9eb75  -267.8      -12,872    +14.9    0         n/a    3,453
+16   brivel_gpe  placement, new views       f6874e0  -49.4       -6,115     n/a      n/a       n/a    n/a
+16   brivel_gpe  clock tree, shift balance  f6874e0  -238.2      -62,746    +14.8    n/a       n/a    3,383
+16   brivel_gpe  global route               f6874e0  -356.0      -55,662    +15.0    0         n/a    3,500
+16   brivel_gpe  detailed route, final      f6874e0  n/a         n/a        n/a      0         0      3,500
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
 Rows 09, 10 and 13 give sign-off's own figures (SO), with hold in capture

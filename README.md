@@ -69,10 +69,10 @@ power of the specification, are estimates.
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
 | Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 143 to 191 | run 13; run 15 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists | `sim_top_netlist.py`, run 15 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: setup -202.2 ps (SS func), hold -67.1 ps (FF func), shift hold -689.1 ps, phase A spread 756.2 ps; shift and capture setup +189.8 ps with the scan port constraints of `036d064` (estimates) | `flat_timing.tcl`, run 15 |
-| Top routing, antenna | clean | 0 router violations, 0 antenna violations | run 15, `3c9eb75` |
-| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops, at most 12 um | 9.4%, 13.4%, 16 chains of 143 to 191, 12.0 um | `check_final.tcl`, run 15 |
+| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists | `sim_top_netlist.py`, run 16 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: setup -235.3 ps (SS func), hold -108.7 ps (FF func, descriptor inputs), shift hold -68.5 ps; shift and capture setup met; spread shift_a 120.3, shift_b 115.0, shift_c 148.2 ps, core_clk 924.2 ps with the shift generator on the root (estimates) | `flat_timing.tcl`, run 16 |
+| Top routing, antenna | clean | 0 router violations, 0 antenna violations | run 16, `f6874e0` |
+| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops, at most 12 um | 7.8%, 18.7%, 16 chains of 143 to 191, 12.0 um | `check_final.tcl`, run 16 |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3%; top 99.5% and 99.0% | `signoff run --only lock,design,bench,mutants,coverage` on the frozen RTL (CI dry run of `97e0d39`) |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 95% | run 13 |
 
