@@ -208,14 +208,11 @@ $(BUILD)/views.key: $(BUILD)/$(ABSTRACT_SOURCE).odb flow/lib/abstract.tcl $(SDC)
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.key
 	$(call run,views_lef,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS=$(VIEWS) $(OPENROAD) flow/lib/abstract.tcl)
 
-# One session for each corner, with that corner alone loaded
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.key
+# One session for each corner, with that corner alone loaded. For a routed
+# block it also writes the registers' mean clock arrival, which the top's
+# tree balance takes for the partition's own share.
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.latency: $(BUILD)/views.key
 	$(call run,views_$*,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$* VIEWS=$(VIEWS) $(OPENROAD) flow/lib/abstract.tcl)
-
-# The registers' mean clock arrival, which the top's tree balance takes
-# for the partition's own share
-$(VIEWS)/$(DESIGN)_%.latency: $(BUILD)/views.key flow/lib/block_latency.tcl
-	$(call run,latency_$*,env ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$* LATENCY=$@ $(OPENROAD) flow/lib/block_latency.tcl)
 
 # Only a routed block has a built tree whose arrival the top balances
 VIEW_LATENCY := $(if $(filter 5_2_% 6_%,$(ABSTRACT_SOURCE)),$(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).latency))

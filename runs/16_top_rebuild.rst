@@ -21,7 +21,8 @@ What changed since run 15
   reads 131 to 247 ps (92 to 138 ps before); flat timing and sign-off read
   the registers' mean arrival at 207 to 225 ps.
 * Tree balance: the partitions' share is the registers' mean arrival from
-  ``flow/lib/block_latency.tcl`` (207.3 ps at SS), not the view's arc.
+  ``flow/lib/block_latency.tcl`` (207.3 ps at SS; its work has since moved
+  into ``flow/lib/abstract.tcl``), not the view's arc.
 * Shift: pads in front of the fabric mux's phase input balance the fabric
   registers with phase A under the shift constraints (``cts_shift.tcl``).
 * Grid: M9 straps on their bump columns, five 1.6 um straps a column; all

@@ -88,7 +88,7 @@ proc trunk_mean_arrival {pins} {
 }
 
 # A hardened block's mean clock arrival at its registers from its clock
-# pin, as flow/lib/block_latency.tcl wrote it beside the views. The views'
+# pin, as flow/lib/abstract.tcl wrote it beside the views. The views'
 # max_clock_tree_path arc is shorter than that mean (138 against 206 ps at
 # SS), and balancing on it left the partitions' registers 60 to 70 ps behind
 # the top's in flat timing (run 15).
