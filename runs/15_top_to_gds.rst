@@ -61,8 +61,8 @@ Worst paths at global route
 * ``u_pipe5``'s ``desc_ready`` back to the descriptor slices at the west
   end, about 900 um, into the enables of 130 slice registers.
 
-The picture ``brivel_gpe_placed.png`` beside this record shows the placed
-top of this run (``make top-image``): the slices at both ends of the
+The picture ``brivel_gpe_placed.png`` beside this record showed the placed
+top of this run (``make top-image``), until run 16 replaced it: the slices at both ends of the
 corridor, the turn buffers at the six channel mouths, and the hold buffers
 in the channels beside each partition's descriptor pins.
 

@@ -49,6 +49,12 @@ enable free in func, so its setup figures include scan paths that
 sign-off does not time in func: the worst path at global route ends at
 ``u_ahb_slave.snapshot_q[40]`` SI.
 
+The picture ``brivel_gpe_placed.png`` beside this record now shows this
+run's placed top (drawn by ``flow/lib/image.tcl`` and
+``flow/brivel_gpe/image.py``, as ``make top-image`` draws it): slices at
+both corridor ends, turn buffers at the channel mouths, the monitor's
+keep-out in red below the channel between ``u_pipe3`` and ``u_pipe4``.
+
 Clock trees: eight taps and six partition pins within 22.0 ps of each other
 at SS (945.1 to 967.1 ps), 203 pads; in shift the fabric registers 8.7 ps
 short of phase A's mean (1,075.4 ps) after 29 pads, from 757 ps short
