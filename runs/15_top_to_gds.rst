@@ -180,7 +180,9 @@ Read of the misses:
   points against the straps showed 339 of the 1,017 off the metal: pdngen
   places a strap's centre at its offset, and the flow gave it the strap's
   edge, so the 20 um M9 straps lay 10 um west of their bump columns since
-  run 05. That is also why the top's own shift drop read VSS 66.6%.
+  run 05. The top's own shift drop read VSS 66.6% on this grid; with every
+  point on its strap (run 16) it still reads 56.9%, so the points were not
+  its cause.
 * drc: the M9 straps were 20 um wide where M9 allows 2 um. The M4 markers
   lie inside ``u_pipe1``, where its two ``u_front.g_bank`` SRAMs abut (the
   partition's own layout); the partition's run 13 sampled other windows.

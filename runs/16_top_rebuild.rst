@@ -109,10 +109,25 @@ Netlist simulations
    bist   PASS  defect   3:9, expect   3:9  pipe 3 counter macro 2 rdata_out[32] stuck at 0  (822 s)
    sim_top_netlist: PASS in 1167 s
 
-Not judged yet
-==============
+Sign-off subset and the top's shift drop
+=========================================
 
-When this record was written, ``signoff run --only grid,lvs,drc -j 4``
-and ``make ir-shift-top`` on run 16's final top had not reported, so run
-16 has no sign-off figure and no top drop figure. No whole sign-off run of
-run 16 was made.
+``signoff run --only grid,lvs,drc -j 4 --out build/scratch/so16`` on the
+final top: lvs passes 7 of 7 items; grid passes every item but its stale
+pending row (the bump sources now feed VDD and VSS). DRC had not reported
+when this record was written.
+
+``make ir-shift-top`` (every scan flop toggling each 10 ns, SRAMs at
+0.05 mW, the partitions at their own run's 4.066 mW, fed at the 1,017
+bump points, all on their straps)::
+
+   drop_VDD       FAIL 2.2714% (limit 2.0%), 15.900 mV of 0.70 V, worst pin at _17620_ (461.5650, 63.9900)
+   drop_VSS       FAIL 56.8571% (limit 2.0%), 398.000 mV of 0.70 V, worst pin at clkpad_109 (381.5910, 68.0400)
+   shift_power    note 90.3977 mW at 10 ns: cells 66.0014 mW with 2578 scan flops, 6 partitions at 4.0660 mW
+
+The VSS figure is not physical for 90 mW on this grid, and run 15's 66.6%
+was therefore not caused by the off-strap points alone. Both worst pins lie
+in the spine below ``u_pipe2`` (x 381.6 and 461.6 um); the cause was not
+read in this session.
+
+No whole sign-off run of run 16 was made.

@@ -58,7 +58,7 @@ power of the specification, are estimates.
 | Static IR drop, partition, shift | 0.4% | VDD 0.119%, VSS 0.161%, 4.07 mW | `ir_shift.tcl`, run 13 |
 | Clock skew per domain and phase | at most 100 ps | partition 74.7 ps at SS (sign-off and `flat_timing.tcl` alone); hierarchy not measured | run 13 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 13 |
-| Static IR drop, top | 2.0% | no figure: run 15's bump points lay off their straps (fixed in run 16) | sign-off, run 15 |
+| Static IR drop, top | 2.0% | sign-off: no figure (run 15 had no bump sources); own shift run fails: VDD 2.27%, VSS 56.9%, cause not read | `ir_shift.tcl`, run 16 |
 | Top setup at SS, func, placed | WNS no worse than -50 ps at this stage | -36.1 ps, TNS -3,120 ps (estimate) | run 15, `abdec62` |
 | Top setup and hold at the clock tree stage | | setup -160.8 ps at SS, hold +14.9 ps at FF, hold buffers 8.2% (estimates) | run 15, `abdec62` |
 | Top setup and hold at global route | | setup -267.8 ps at SS, hold +14.9 ps at FF, hold buffers 9.4%, no overflow (estimates) | run 15, `3c9eb75` |
@@ -122,8 +122,9 @@ Open:
   the shift generator's registers sit on `clk` with no tree, so
   `core_clk`'s port registers spread by 753.8 ps and `shift_a_out`'s budget
   is not counted from the mean arrival; slew over 0.32 ns on 72 pins.
-- Run 16 has no whole sign-off run, and its flat timing, IR and netlist
-  simulations are as its record gives them.
+- Run 16 has no whole sign-off run; on it sign-off's LVS and grid pass.
+  The top's own shift drop on run 16 reads VDD 2.27% and VSS 56.9%, which
+  is not physical for 90 mW, and its cause has not been read.
 - Flat timing of the hierarchy fails (run 15): func setup and hold, shift
   hold between the fabric tree and phase A (balanced in run 16), clock
   spread per phase beyond 100 ps.
