@@ -25,6 +25,7 @@ set clock_tap_master BUFx16f_ASAP7_75t_L
 set clock_pad_master BUFx4_ASAP7_75t_L
 set clock_balance_tolerance_ps 15
 set clock_balance_rounds 6
+set clock_leaf_reach_um  30
 set shift_generator  u_shift_gen.
 
 # In shift the fabric mux passes phase A: its registers are balanced with

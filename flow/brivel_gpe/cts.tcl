@@ -69,6 +69,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -clk_nets $t
 
 delete_clock [all_clocks]
 
+# The tck tree's sinks are sparse, and its H-tree left a leaf buffer 92 um
+# from its four registers, whose clock pins read 61.7 ps of slew at TT at
+# sign-off (run 21, limit 60 ps). Such leaves are moved onto their
+# registers.
+puts "clock leaves moved: [trunk_pull_leaves tck $clock_leaf_reach_um]"
+
 # The shift generator's registers sit on the root net. A tap of their own
 # joins the balance below, so that shift_a_out leaves a register clocked at
 # the core registers' mean arrival, and the phases start from it.
