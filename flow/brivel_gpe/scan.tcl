@@ -101,3 +101,91 @@ proc phase_chain_counts {counts chains limit} {
   }
   return $shares
 }
+
+# ============================================================================
+# Chains
+# ============================================================================
+
+# Ordered flops cut into consecutive parts of the given lengths
+proc cut_parts {ordered lengths} {
+  set parts {}
+  set start 0
+  foreach length $lengths {
+    lappend parts [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  return $parts
+}
+
+# Lengths as equal as count allows, the longer ones first
+proc equal_lengths {count parts} {
+  set lengths {}
+  for {set part 0} {$part < $parts} {incr part} {
+    lappend lengths [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
+  }
+  return $lengths
+}
+
+proc manhattan {inst x y} {
+  lassign [$inst getLocation] ix iy
+  expr {abs($ix - $x) + abs($iy - $y)}
+}
+
+# Wire from a point through a part in order
+proc part_wire {part x y} {
+  set wire 0
+  foreach inst $part {
+    set wire [expr {$wire + [manhattan $inst $x $y]}]
+    lassign [$inst getLocation] x y
+  }
+  return $wire
+}
+
+# A part entered from a point: as cut, reversed, or turned in its cyclic
+# order to start at the flop nearest the point, whichever needs the least
+# wire. Plain turning closes the serpentine's gap, which across a slice
+# band is a 900 um link for a 40 um gain at the head.
+proc enter_part {part x y} {
+  set nearest 0
+  for {set index 1} {$index < [llength $part]} {incr index} {
+    if {[manhattan [lindex $part $index] $x $y] < [manhattan [lindex $part $nearest] $x $y]} {
+      set nearest $index
+    }
+  }
+  set turned [concat [lrange $part $nearest end] [lrange $part 0 [expr {$nearest - 1}]]]
+  set best $part
+  foreach order [list [lreverse $part] $turned [concat [lindex $turned 0] [lreverse [lrange $turned 1 end]]]] {
+    if {[part_wire $order $x $y] < [part_wire $best $x $y]} {
+      set best $order
+    }
+  }
+  return $best
+}
+
+proc port_center {port} {
+  set box [[scan_find_bterm $port] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Stitches the flops in order from scan_in port to scan_out port and
+# appends the chain to the open list
+proc stitch_chain {phase members in_port out_port list_channel} {
+  set block [ord::get_db_block]
+  if {[synchronizer_stage [lindex $members end]]} {
+    error "scan chain $out_port would end on synchronizer [[lindex $members end] getName]"
+  }
+  set previous [scan_input_net $in_port]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_qn_[$inst getId]]
+      $qn connect $previous
+    }
+  }
+  [scan_output_sink $out_port] connect $previous
+  puts $list_channel "chain $phase $in_port $out_port [llength $members] [lmap inst $members {$inst getName}]"
+}
