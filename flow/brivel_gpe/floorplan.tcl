@@ -188,13 +188,17 @@ foreach row [$block getRows] {
 # beside macros, since it counts every fixed instance into the region's
 # area, so the slice registers are set out here in name order at half
 # density and held FIRM until global placement has placed the rest.
+# They are sorted by their names. Sorting the handles, which hold the
+# instances' addresses, gave a different order in every run.
 set corridor_ly [expr {$row_top + $macro_halo}]
 
 proc set_out {lx ux patterns} {
   global block corridor_ly core_uy
-  set insts [lsort -dictionary [lmap cell [get_cells $patterns] {
-    sta::sta_to_db_inst $cell
-  }]]
+  set named [lmap cell [get_cells $patterns] {
+    set inst [sta::sta_to_db_inst $cell]
+    list [$inst getName] $inst
+  }]
+  set insts [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
   set width   [[[lindex $insts 0] getMaster] getWidth]
   set height  [[[lindex $insts 0] getMaster] getHeight]
   set columns [expr {int(([dbu $ux] - [dbu $lx]) / (2 * $width))}]
