@@ -148,14 +148,20 @@ $(BUILD)/route.key: $(BUILD)/5_1_global_route.odb flow/lib/route.tcl $(SETUP) FO
 $(BUILD)/5_2_route.odb: $(BUILD)/route.key
 	$(call run,5_2_route,$(OPENROAD) flow/lib/route.tcl)
 
+$(BUILD)/route_eco.key: $(BUILD)/5_2_route.odb flow/lib/route_eco.tcl flow/$(DESIGN)/eco.tcl $(SETUP) FORCE
+	$(call stage_key,)
+
+$(BUILD)/5_3_route_eco.odb: $(BUILD)/route_eco.key
+	$(call run,5_3_route_eco,$(OPENROAD) flow/lib/route_eco.tcl)
+
 global-route: $(BUILD)/5_1_global_route.odb
-route: $(BUILD)/5_2_route.odb
+route: $(BUILD)/5_3_route_eco.odb
 
 # ============================================================================
 # Final database and GDS
 # ============================================================================
 
-$(BUILD)/final.key: $(BUILD)/5_2_route.odb flow/lib/final.tcl flow/lib/gds.sh $(SETUP) FORCE
+$(BUILD)/final.key: $(BUILD)/5_3_route_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(SETUP) FORCE
 	$(call stage_key,)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.key

@@ -114,8 +114,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.key
 	$(call top_run,5_2_route,$(TOP_ENV) $(OPENROAD) flow/lib/route.tcl)
 
 top-cts: $(TOP_BUILD)/4_cts.odb
+$(TOP_BUILD)/route_eco.key: $(TOP_BUILD)/5_2_route.odb flow/lib/route_eco.tcl flow/brivel_gpe/eco.tcl $(TOP_SETUP) FORCE
+	$(call stage_key,)
+
+$(TOP_BUILD)/5_3_route_eco.odb: $(TOP_BUILD)/route_eco.key
+	$(call top_run,5_3_route_eco,$(TOP_ENV) $(OPENROAD) flow/lib/route_eco.tcl)
+
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
-top-route: $(TOP_BUILD)/5_2_route.odb
+top-route: $(TOP_BUILD)/5_3_route_eco.odb
 
 # ============================================================================
 # Final database and GDS
@@ -124,7 +130,7 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 # The partitions' GDS comes from their own final stage
 TOP_BLOCK_GDS ?= build/gpe_pipe/final/gpe_pipe.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_2_route.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_3_route_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
 	$(call stage_key,)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.key

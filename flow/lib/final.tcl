@@ -4,7 +4,7 @@
 
 source flow/lib/common.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_route_eco.odb
 
 check_antennas -report_file $build/reports/6_final.antenna.rpt
 
