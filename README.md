@@ -18,17 +18,21 @@ purple, buffers and hold cells in yellow.
 
 **Status: not signed off.** Both levels have had a whole `signoff run`
 of every check on this flow (run 21's ended early and its last checks
-were run again alone). The partition of run 20 (commit `965efdb`)
-closes run 17's setup and port register skew misses and gives `SIGNOFF
-FAIL gpe_pipe` on three small new misses: five router markers (M3
-spacing between scan enable wires and VSS), one pin at 0.3218 ns of slew
-against 0.32 ns, and hold -2.9 ps from `scan_in[26]`. The top of run 21
+were run again alone). The partition of run 22 (commit `487dceb`) is
+run 20's routed partition after the route ECO stage. It gives `SIGNOFF
+OPEN gpe_pipe` with 27 checks passed and routing open on three router
+markers (M3 spacing between one scan enable net and VSS). Setup, hold,
+slew, clocks, DRC, LVS and IR drop pass. The top of run 21
 (commit `e87253b`, flow of `a0f7ad0`), built on run 20's partition, passes
 DRC, LVS, equivalence, the grid and IR drop at the workload (VDD 1.72%,
 VSS 1.82% against 2.0%). Slack, electrical, clocks and levels stay open.
-`signoff/pending` lists every open item with its figure, and
-`runs/20_pipe_bist_select.rst` and `runs/21_top_two_entry_slice.rst` give
-the runs.
+The top flow has changed since run 21 (`2d9c08d`, `3346e51`, `1f6ecb2`):
+the TAP clock leaves sit on their registers, the phase A chains are
+balanced, and the slice registers are set out in name order, so the
+floorplan repeats. These were run only to the top's tree stage, and the
+top has not been built on run 22's views. `signoff/pending` lists every
+open item with its figure, and `runs/21_top_two_entry_slice.rst` and
+`runs/22_pipe_route_eco.rst` give the runs.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -57,12 +61,14 @@ power of the specification, are estimates.
 | Partition cells (planned 22,000) | at most 44,000 | 11,438 after synthesis | sign-off `size`, run 20 |
 | Stage count S (3 to 5) | nearest 22,000 cells | 5 | run 01 |
 | Partition setup, sign-off | WNS not negative, every mode and corner | +9.4 ps at SS in func and bist (estimate) | run 20 |
-| Partition hold, sign-off | not negative | -2.9 ps at SS, -2.2 ps at FF, every mode, from `scan_in[26]` (estimate) | run 20 |
+| Partition setup, sign-off, after the route ECO | WNS not negative | +9.4 ps at SS (estimate) | run 22 |
+| Partition hold, sign-off | not negative | +1.3 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 22 |
 | Partition port register skew | within 50 ps of the mean | 32.7 ps at SS | run 20 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.4%, top 16.7% | `check_final.tcl`, runs 20 and 21 |
+| SLVT share | at most 32% of cells | partition 0.5%, top 16.7% | `check_final.tcl`, runs 22 and 21 |
 | Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 8.5% (estimates) | `check_final.tcl`, runs 20 and 21 |
-| Partition DRC, LVS, routing, equivalence | clean | DRC, LVS and equivalence pass; routing fails on 5 router markers | run 20 |
+| Partition DRC, LVS, routing, equivalence | clean | DRC, LVS and equivalence pass; routing open on 3 router markers (run 20: 5) | run 22 |
+| Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF OPEN`: 27 passed, routing open | run 22, `487dceb` |
 | Static IR drop, partition, workload | 0.4% | 0.388% (2.71 mV, estimate) | run 20 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 20 |
 | Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 296.0 ps at SS and 106.7 ps at FF (shift generator's falling-edge register latest), shift_a 88.9, shift_b 76.9, shift_c 123.1 ps at SS (estimates) | `flat_timing.tcl`, run 21 |
@@ -128,12 +134,10 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Partition (run 20): five router markers (M3 spacing between scan
-  enable wires and VSS via stacks under the M5 straps) that the router's
-  30 iterations left, one slew pin 1.8 ps over its limit, and hold
-  -2.9 ps on one scan input. A second detailed route from the routed
-  database stopped with DRT-1231, so a repair after routing still needs a
-  way to reroute a few nets.
+- Partition (run 22): three router markers on one scan enable net
+  (`net5452`) at an M5 strap's VSS via stacks. The route ECO stage cleared
+  the other two nets of run 20's five markers. Moving the flops whose
+  scan enable pins lie under the strap was tried and left more shorts.
 - Top (run 21), from sign-off and flat timing:
   - Setup: the descriptor slice's read pointer selects 108 output muxes
     and the wires then cross up to 850 um to the partition (-148.8 ps at
@@ -143,11 +147,23 @@ Open:
     at SS on placement estimates of 700 to 800 um trunks. On run 18's routed
     trunks they spread from -86 to +54 ps about the mean, and in run 21
     this also sets the descriptor input hold miss (-56.4 ps at FF, 509
-    endpoints).
+    endpoints). Two ways of balancing the taps at SS and FF together were
+    tried at the tree stage on run 21's placement and left out, since
+    neither lowered the skew at both corners. At that stage the port
+    registers arrive 40 to 80 ps after the mean that the constraints count
+    from, while on the routed top they arrived 80 ps before it, so the
+    skew has to be judged after routing.
   - Slew over 0.32 ns on 58 pins, 57 of them at the inputs of the
-    repair's wire buffers, and 61.7 ps of clock slew at TT on four TAP register pins.
+    repair's wire buffers, and 61.7 ps of clock slew at TT on four TAP
+    register pins. The TAP leaf was 93 um from those registers. It now
+    moves onto them (`2d9c08d`), for 23.9 ps at the tree stage on run 21's
+    placement. Not yet routed.
   - The phase A chains are unbalanced (155 and 101 flops) since the
-    fabric registers took chains of their own.
+    fabric registers took chains of their own. The flow now puts 88
+    phase A flops ahead of the fabric registers, for chains of 144 and
+    145 (`3346e51`), and enters each chain from its scan input pin, which
+    makes the `scan_in[200]` path +498.4 ps at the tree stage (run 21's
+    was -358.2 ps there). Not yet routed.
   - Through the hierarchy, core_clk spreads 296.0 ps at SS (the shift
     generator's registers latest) and shift_c 123.1 ps.
   - The own shift IR run reads VDD 2.77% in the channel between `u_pipe3`
@@ -178,7 +194,7 @@ Other targets:
 |---|---|
 | `make synth-sweep` | the partition synthesized at S = 3, 4 and 5 |
 | `make place` | the partition through detailed placement |
-| `make cts`, `make route` | the partition's clock tree and routing |
+| `make cts`, `make route` | the partition's clock tree, routing and route ECO |
 | `make final publish` | the partition's final database, DEF, netlist and GDS |
 | `make views` | the partition's LEF and a Liberty view a corner |
 | `make check-final`, `make sim-netlist` | own checks of the final partition |
