@@ -114,6 +114,9 @@ Closed:
   M7 and M8 grid), the capture setup on `scan_en` (a buffer tree in place
   of a buffer chain), shift hold (a repair under the shift constraints)
   and DRC.
+- The partition's hold and slew misses of run 20, by two Vt swaps in the
+  route ECO stage (`flow/lib/route_eco.tcl`, run 22), which also routes
+  the nets of the route stage's markers again.
 - The scan port contract: the tester drives the scanned inputs within
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
