@@ -29,8 +29,12 @@ VSS 1.82% against 2.0%). Slack, electrical, clocks and levels stay open.
 The top flow has changed since run 21 (`2d9c08d`, `3346e51`, `1f6ecb2`):
 the TAP clock leaves sit on their registers, the phase A chains are
 balanced, and the slice registers are set out in name order, so the
-floorplan repeats. These were run only to the top's tree stage, and the
-top has not been built on run 22's views. `signoff/pending` lists every
+floorplan repeats. The top flow of `5cca26a` on run 22's views was run
+to its tree stage only (THREADS=8): worst setup after the tree's repair
+-141.2 ps at SS (run 21: -284.0 ps), 4,208 hold buffers and 409 more in
+the shift repair (run 21: 3,745 and 415), worst hold +10.1 ps. Those
+figures are the flow's own estimates, and the top has not been routed or
+signed off on run 22's views. `signoff/pending` lists every
 open item with its figure, and `runs/21_top_two_entry_slice.rst` and
 `runs/22_pipe_route_eco.rst` give the runs.
 
