@@ -8,7 +8,7 @@ Run 22: gpe_pipe with hold and slew closed by ECO
 ==================================================
 
 Run 20's routed partition went through the new route ECO stage of
-``487dceb`` (``make THREADS=8 route final publish views``, 1,186 s in the
+``a5fed92`` (``make THREADS=8 route final publish views``, 1,186 s in the
 stage) and was judged with ``signoff run signoff/gpe_pipe.toml --record
 -j 8``. The stages before it are run 20's, since no input of theirs has
 changed. Figures that touch the SRAMs rest on their typical-only views and

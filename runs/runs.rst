@@ -57,7 +57,7 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 21   brivel_gpe  global route               a0f7ad0  -378.5      -14,278    +10.0    0         n/a    3,774
 21   brivel_gpe  detailed route, final      a0f7ad0  n/a         n/a        n/a      0         0      3,774
 21   brivel_gpe  sign-off, ended early      e87253b  -212.1 (SO) n/a        -56.4 SO 0         0      3,774
-22   gpe_pipe    route ECO, sign-off        487dceb  +9.4 (SO)   0          +1.3 SO  0         3 SO   2,129
+22   gpe_pipe    route ECO, sign-off        a5fed92  +9.4 (SO)   0          +1.3 SO  0         3 SO   2,129
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
 Rows 09, 10, 13, 17, 20, 22 and the last of 18 and 21 give sign-off's own figures (SO), with hold in capture

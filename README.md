@@ -18,7 +18,7 @@ purple, buffers and hold cells in yellow.
 
 **Status: not signed off.** Both levels have had a whole `signoff run`
 of every check on this flow (run 21's ended early and its last checks
-were run again alone). The partition of run 22 (commit `487dceb`) is
+were run again alone). The partition of run 22 (commit `a5fed92`) is
 run 20's routed partition after the route ECO stage. It gives `SIGNOFF
 OPEN gpe_pipe` with 27 checks passed and routing open on three router
 markers (M3 spacing between one scan enable net and VSS). Setup, hold,
@@ -72,7 +72,7 @@ power of the specification, are estimates.
 | SLVT share | at most 32% of cells | partition 0.5%, top 16.7% | `check_final.tcl`, runs 22 and 21 |
 | Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 8.5% (estimates) | `check_final.tcl`, runs 20 and 21 |
 | Partition DRC, LVS, routing, equivalence | clean | DRC, LVS and equivalence pass; routing open on 3 router markers (run 20: 5) | run 22 |
-| Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF OPEN`: 27 passed, routing open | run 22, `487dceb` |
+| Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF OPEN`: 27 passed, routing open | run 22, `a5fed92` |
 | Static IR drop, partition, workload | 0.4% | 0.388% (2.71 mV, estimate) | run 20 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 20 |
 | Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 296.0 ps at SS and 106.7 ps at FF (shift generator's falling-edge register latest), shift_a 88.9, shift_b 76.9, shift_c 123.1 ps at SS (estimates) | `flat_timing.tcl`, run 21 |
