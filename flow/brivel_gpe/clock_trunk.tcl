@@ -83,10 +83,10 @@ proc trunk_make_group_tap {prefix tap_master name} {
   return [trunk_tap [[lindex $pins 0] getNet] $pins $tap_master $name ${name}_net]
 }
 
-# Sinks below a tap: the clock pins of registers reached through buffers
-proc trunk_tap_sinks {tap} {
-  set sinks {}
-  set pending [list [[$tap findITerm Y] getNet]]
+# Buffers and inverters of the tree below a net, breadth first
+proc trunk_buffers {net} {
+  set buffers {}
+  set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -94,8 +94,31 @@ proc trunk_tap_sinks {tap} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
         lappend pending [[$inst findITerm Y] getNet]
-      } else {
+      }
+    }
+  }
+  return $buffers
+}
+
+proc trunk_loads {driver} {
+  set loads {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Sinks below a tap: the clock pins of registers reached through buffers
+proc trunk_tap_sinks {tap} {
+  set sinks {}
+  foreach driver [concat [list $tap] [trunk_buffers [[$tap findITerm Y] getNet]]] {
+    foreach iterm [trunk_loads $driver] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -106,37 +129,26 @@ proc trunk_tap_sinks {tap} {
 # Moves every leaf buffer of a plain tree whose registers' centre lies more
 # than limit_um away onto that centre. Returns the number moved.
 proc trunk_pull_leaves {net_name limit_um} {
-  set block [ord::get_db_block]
   set moved 0
-  set pending [list [$block findNet $net_name]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      lappend pending $output
-      set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
-      if {[llength $loads] == 0 || [llength [lsearch -all -regexp [lmap load $loads {[$load getMaster] getName}] {^(BUF|INV)}]]} continue
-      set sum_x 0
-      set sum_y 0
-      foreach load $loads {
-        lassign [trunk_center $load] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set x [expr {$sum_x / [llength $loads]}]
-      set y [expr {$sum_y / [llength $loads]}]
-      lassign [trunk_center $inst] inst_x inst_y
-      set distance [ord::dbu_to_microns [expr {abs($x - $inst_x) + abs($y - $inst_y)}]]
-      if {$distance <= $limit_um} continue
-      puts [format "clock leaves: %s moves %.1f um to its %d registers" [$inst getName] $distance [llength $loads]]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr moved
+  foreach inst [trunk_buffers [[ord::get_db_block] findNet $net_name]] {
+    set loads [lmap iterm [trunk_loads $inst] {$iterm getInst}]
+    if {[llength $loads] == 0 || [llength [lsearch -all -regexp [lmap load $loads {[$load getMaster] getName}] {^(BUF|INV)}]]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [trunk_center $load] x y
+      incr sum_x $x
+      incr sum_y $y
     }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    lassign [trunk_center $inst] inst_x inst_y
+    set distance [ord::dbu_to_microns [expr {abs($x - $inst_x) + abs($y - $inst_y)}]]
+    if {$distance <= $limit_um} continue
+    puts [format "clock leaves: %s moves %.1f um to its %d registers" [$inst getName] $distance [llength $loads]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
   }
   return $moved
 }
