@@ -17,3 +17,15 @@ set eco_swaps {
 set eco_reroute_nets {
   {frame_delay\[9\]\[5\]}
 }
+
+# Run 22's route ECO left three M3 spacing markers between the scan enable
+# net net5452 and the VSS via stacks under the M5 strap at x 105.94 to
+# 106.34 um, which leave M3 gaps of half a micron. The markers stand in
+# that column at three heights. Six SE pins of the net (u_queue.entry[227]
+# to [387], y 59.1 to 61.6 um) lie under the strap, and each reaches at
+# least 0.14 um east of a blockage over the column that is 0.12 um wider
+# on each side. With that M3 blockage the pins stay reachable and the net
+# keeps its M3 out of the column.
+set eco_route_blockages {
+  M3 105.82 58.3 106.46 62.0
+}

@@ -57,9 +57,32 @@ foreach name $marked {
 }
 puts "eco: [expr {[llength $eco_swaps] / 2}] cell(s) swapped, [llength $marked] net(s) rerouted: $marked"
 
+# ============================================================================
+# Route blockages
+# ============================================================================
+
+# A level may keep the rerouted nets out of given boxes, as layer and
+# corners in um (eco_route_blockages). The blockages stand for the route
+# alone and are taken out before fill, so that neither DEF nor GDS has them.
+if {![info exists eco_route_blockages]} {
+  set eco_route_blockages {}
+}
+set tech      [[ord::get_db] getTech]
+set dbu       [$block getDbUnitsPerMicron]
+set blockages {}
+foreach {layer x1 y1 x2 y2} $eco_route_blockages {
+  lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  puts "eco: $layer blockage ($x1, $y1) - ($x2, $y2)"
+}
+
 if {[llength $marked]} {
   detailed_route -output_drc $build/reports/5_3_route_eco.drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
+}
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 
 filler_placement [lmap vt $vt_flavors {string cat FILLER*_ASAP7_75t_ $vt}]
