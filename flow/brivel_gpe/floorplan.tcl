@@ -184,7 +184,9 @@ foreach row [$block getRows] {
 # ============================================================================
 
 # The descriptor slices take the corridor's west end, next to their pins,
-# and the verdict slices its east end. The global placer takes no region
+# and the verdict slices its east end, but for those whose partition lies
+# beyond slice_reach (setup.tcl), which stand at that reach from their
+# partition's edge. The global placer takes no region
 # beside macros, since it counts every fixed instance into the region's
 # area, so the slice registers are set out here in name order at half
 # density and held FIRM until global placement has placed the rest.
@@ -216,8 +218,38 @@ proc set_out {lx ux patterns} {
   puts "[llength $insts] slice registers in $columns columns, every $step rows"
 }
 
-set_out $core_lx [expr {$core_lx + $descriptor_area_width}] [dict get $slice_registers descriptor]
-set_out [expr {$core_ux - $verdict_area_width}] $core_ux [dict get $slice_registers verdict]
+# Registers of the slices of partition index, by the names that synthesis
+# gives them
+proc slice_cells {kind index} {
+  if {$kind eq "descriptor"} {
+    return [list "u_desc_slice${index}.*" "pipe${index}_desc_ready*"]
+  }
+  return [list "u_verdict_slice${index}.*" "pipe${index}_verdict_valid*"]
+}
+
+set shared_descriptor {}
+set shared_verdict    {}
+set index 0
+foreach name $partitions {
+  set box  [[$block findInst $name] getBBox]
+  set west [snap_x [expr {[ord::dbu_to_microns [$box xMin]] - $slice_reach}]]
+  if {$west > $core_lx + $descriptor_area_width} {
+    puts "descriptor slice $index at $west um"
+    set_out $west [expr {$west + $slice_area_width}] [slice_cells descriptor $index]
+  } else {
+    lappend shared_descriptor {*}[slice_cells descriptor $index]
+  }
+  set east [snap_x [expr {[ord::dbu_to_microns [$box xMax]] + $slice_reach}]]
+  if {$east < $core_ux - $verdict_area_width} {
+    puts "verdict slice $index at $east um"
+    set_out [expr {$east - $slice_area_width}] $east [slice_cells verdict $index]
+  } else {
+    lappend shared_verdict {*}[slice_cells verdict $index]
+  }
+  incr index
+}
+set_out $core_lx [expr {$core_lx + $descriptor_area_width}] $shared_descriptor
+set_out [expr {$core_ux - $verdict_area_width}] $core_ux $shared_verdict
 
 # ============================================================================
 # Pins

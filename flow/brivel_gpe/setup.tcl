@@ -59,6 +59,16 @@ set bump_pad          20.0
 # registers that drive a net of the top after that net.
 set descriptor_area_width  64.8
 set verdict_area_width     32.4
+
+# A slice whose partition lies more than slice_reach from the corridor's
+# end stands in an area of its own, slice_reach from that partition's
+# edge. The wire between a slice and its partition has the cycle less the
+# slice's clock to output and output mux, about 520 ps at SS, while a
+# port's wire to its slice has the 550 ps that the port budget leaves.
+# In run 21 the wire of about 790 um from u_desc_slice5 to u_pipe5 missed
+# setup by 148.8 ps.
+set slice_reach            500.0
+set slice_area_width       16.2
 set slice_registers {
   descriptor  {u_desc_slice* pipe*_desc_ready*}
   verdict     {u_verdict_slice* pipe*_verdict_valid*}
