@@ -58,12 +58,14 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 21   brivel_gpe  detailed route, final      a0f7ad0  n/a         n/a        n/a      0         0      3,774
 21   brivel_gpe  sign-off, ended early      e87253b  -212.1 (SO) n/a        -56.4 SO 0         0      3,774
 22   gpe_pipe    route ECO, sign-off        a5fed92  +9.4 (SO)   0          +1.3 SO  0         3 SO   2,129
+23   gpe_pipe    route blockage, PASS       3750a46  +9.4 (SO)   0          +1.6 SO  0         0 SO   2,129
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
-Rows 09, 10, 13, 17, 20, 22 and the last of 18 and 21 give sign-off's own figures (SO), with hold in capture
-mode in run 09. Run 10's flow differs from ``ab9e4c3`` in the chain-end
-choice and the SRAM clock buffers' place, which came after it. The other
-DRC figures are the router's own violation counts; run 10's one marker is
-sign-off's routing check, and run 18's 274 are sign-off's DRC markers, and run 20's five and run 22's three are sign-off's
-routing check. The top's cell area counts the top's own cells
-only.
+Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18 and 21 give sign-off's
+own figures (SO), with hold in capture mode in run 09. Run 10's flow
+differs from ``ab9e4c3`` in the chain-end choice and the SRAM clock
+buffers' place, which came after it. The other DRC figures are the
+router's own violation counts. Run 10's one marker is sign-off's routing
+check, run 18's 274 are sign-off's DRC markers, and run 20's five, run
+22's three and run 23's none are sign-off's routing check. The top's cell
+area counts the top's own cells only.

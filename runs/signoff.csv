@@ -23,10 +23,10 @@ gpe_pipe,core_area_um2,24485.1
 gpe_pipe,die_area_um2,25862.4
 gpe_pipe,excepted_endpoints,0
 gpe_pipe,exceptions,7
-gpe_pipe,hold_slack_ns,0.00131
+gpe_pipe,hold_slack_ns,0.001563
 gpe_pipe,period_ns,1
 gpe_pipe,power_mw,94.1133
-gpe_pipe,setup_slack_ns,0.009357
+gpe_pipe,setup_slack_ns,0.009358
 gpe_pipe,synth_cells,11438
 gpe_pipe,timed_endpoints,29494
-gpe_pipe,wire_length_um,219621
+gpe_pipe,wire_length_um,219627

@@ -12,31 +12,27 @@ the shift clock generator for staggered-shift scan.
 
 ![gpe_pipe after routing](runs/gpe_pipe_routed.png)
 
-The picture shows the routed `gpe_pipe` of run 13 (commit `742605e`): rule
-macros in blue, matrix banks in green, counter macros in orange, flops in
-purple, buffers and hold cells in yellow.
+The picture shows the routed `gpe_pipe` of run 23 (commit `3750a46`),
+drawn by `flow/lib/image.py` from its final DEF: rule macros in blue,
+matrix banks in green, counter macros in orange, flops in purple, buffers
+and hold cells in yellow, other cells and fillers in grey.
 
-**Status: not signed off.** Both levels have had a whole `signoff run`
-of every check on this flow (run 21's ended early and its last checks
-were run again alone). The partition of run 22 (commit `a5fed92`) is
-run 20's routed partition after the route ECO stage. It gives `SIGNOFF
-OPEN gpe_pipe` with 27 checks passed and routing open on three router
-markers (M3 spacing between one scan enable net and VSS). Setup, hold,
-slew, clocks, DRC, LVS and IR drop pass. The top of run 21
-(commit `e87253b`, flow of `a0f7ad0`), built on run 20's partition, passes
-DRC, LVS, equivalence, the grid and IR drop at the workload (VDD 1.72%,
-VSS 1.82% against 2.0%). Slack, electrical, clocks and levels stay open.
-The top flow has changed since run 21 (`2d9c08d`, `3346e51`, `1f6ecb2`):
-the TAP clock leaves sit on their registers, the phase A chains are
-balanced, and the slice registers are set out in name order, so the
-floorplan repeats. The top flow of `5cca26a` on run 22's views was run
-to its tree stage only (THREADS=8): worst setup after the tree's repair
--141.2 ps at SS (run 21: -284.0 ps), 4,208 hold buffers and 409 more in
-the shift repair (run 21: 3,745 and 415), worst hold +10.1 ps. Those
-figures are the flow's own estimates, and the top has not been routed or
-signed off on run 22's views. `signoff/pending` lists every
-open item with its figure, and `runs/21_top_two_entry_slice.rst` and
-`runs/22_pipe_route_eco.rst` give the runs.
+**Status: the partition is signed off; the top is not.** The partition of
+run 23 (commit `3750a46`) gives `SIGNOFF PASS gpe_pipe` with 28 checks
+passed: setup +9.4 ps at SS, hold +1.6 ps at FF, slew, clocks, DRC, LVS,
+routing and IR drop (VDD 0.388%, VSS 0.342%) pass, and so do the own
+checks on its final netlist. It is run 20's routed partition through the
+route ECO stage, with an M3 route blockage that keeps one scan enable net
+out of a VSS strap column. The top's latest whole sign-off is run 21's
+(commit `e87253b`, flow of `a0f7ad0`), built on run 20's partition. It
+passes DRC, LVS, equivalence, the grid and IR drop at the workload (VDD
+1.72%, VSS 1.82% against 2.0%), and slack, electrical, clocks and levels
+stay open. The top flow has changed since: the TAP clock leaves sit on
+their registers, the phase A chains are balanced, the floorplan repeats,
+and the slices of partitions more than 500 um from their end of the
+corridor stand 500 um from that partition (`f2be5c5`). `signoff/pending`
+lists every open item with its figure, and `runs/21_top_two_entry_slice.rst`
+and `runs/23_pipe_route_blockage.rst` give the runs.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -65,16 +61,16 @@ power of the specification, are estimates.
 | Partition cells (planned 22,000) | at most 44,000 | 11,438 after synthesis | sign-off `size`, run 20 |
 | Stage count S (3 to 5) | nearest 22,000 cells | 5 | run 01 |
 | Partition setup, sign-off | WNS not negative, every mode and corner | +9.4 ps at SS in func and bist (estimate) | run 20 |
-| Partition setup, sign-off, after the route ECO | WNS not negative | +9.4 ps at SS (estimate) | run 22 |
-| Partition hold, sign-off | not negative | +1.3 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 22 |
-| Partition port register skew | within 50 ps of the mean | 32.7 ps at SS | run 20 |
+| Partition setup, sign-off, after the route ECO | WNS not negative | +9.4 ps at SS (estimate) | run 23 |
+| Partition hold, sign-off | not negative | +1.6 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 23 |
+| Partition port register skew | within 50 ps of the mean | 31.3 ps at SS | run 23 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.5%, top 16.7% | `check_final.tcl`, runs 22 and 21 |
-| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 8.5% (estimates) | `check_final.tcl`, runs 20 and 21 |
-| Partition DRC, LVS, routing, equivalence | clean | DRC, LVS and equivalence pass; routing open on 3 router markers (run 20: 5) | run 22 |
-| Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF OPEN`: 27 passed, routing open | run 22, `a5fed92` |
-| Static IR drop, partition, workload | 0.4% | 0.388% (2.71 mV, estimate) | run 20 |
-| Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 20 |
+| SLVT share | at most 32% of cells | partition 0.5%, top 16.7% | `check_final.tcl`, runs 23 and 21 |
+| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 8.5% (estimates) | `check_final.tcl`, runs 23 and 21 |
+| Partition DRC, LVS, routing, equivalence | clean | pass; no router marker (run 22: 3) | run 23 |
+| Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed | run 23, `3750a46` |
+| Static IR drop, partition, workload | 0.4% | VDD 0.388% (2.71 mV), VSS 0.342% (estimates) | run 23 |
+| Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
 | Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 296.0 ps at SS and 106.7 ps at FF (shift generator's falling-edge register latest), shift_a 88.9, shift_b 76.9, shift_c 123.1 ps at SS (estimates) | `flat_timing.tcl`, run 21 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
 | Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72% at `u_pipe0`, VSS 1.82% at `u_pipe3`; own shift run: VDD 2.77% in the channel between `u_pipe3` and `u_pipe4`, VSS 3.36% by the west edge (estimates) | sign-off and `ir_shift.tcl`, run 21 |
@@ -120,7 +116,9 @@ Closed:
   and DRC.
 - The partition's hold and slew misses of run 20, by two Vt swaps in the
   route ECO stage (`flow/lib/route_eco.tcl`, run 22), which also routes
-  the nets of the route stage's markers again.
+  the nets of the route stage's markers again, and its last router
+  markers, by an M3 route blockage over one strap column during that
+  route (run 23).
 - The scan port contract: the tester drives the scanned inputs within
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
@@ -141,10 +139,6 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Partition (run 22): three router markers on one scan enable net
-  (`net5452`) at an M5 strap's VSS via stacks. The route ECO stage cleared
-  the other two nets of run 20's five markers. Moving the flops whose
-  scan enable pins lie under the strap was tried and left more shorts.
 - Top (run 21), from sign-off and flat timing:
   - Setup: the descriptor slice's read pointer selects 108 output muxes
     and the wires then cross up to 850 um to the partition (-148.8 ps at
