@@ -30,7 +30,7 @@ passes DRC, LVS, equivalence, the grid and IR drop at the workload (VDD
 stay open. The top flow has changed since: the TAP clock leaves sit on
 their registers, the phase A chains are balanced, the floorplan repeats,
 and the slices of partitions more than 500 um from their end of the
-corridor stand 500 um from that partition (`f2be5c5`). `signoff/pending`
+corridor stand 500 um from that partition (`9e93c8a`). `signoff/pending`
 lists every open item with its figure, and `runs/21_top_two_entry_slice.rst`
 and `runs/23_pipe_route_blockage.rst` give the runs.
 
