@@ -56,7 +56,7 @@ pads. In shift, 32 pads in front of the fabric mux bring the fabric
 registers to 7.2 ps short of phase A's 2,118.1 ps. ``check_final.tcl``
 passes: 16 chains of 143 to 191 flops, balanced per phase, channels 12.0 um.
 
-The picture ``brivel_gpe_placed.png`` beside this record shows this run's
+The picture ``brivel_gpe_placed.png`` beside this record showed this run's
 placed top (``make top-image``). The spine's cells crowd below the
 channel between ``u_pipe2`` and ``u_pipe3``, where the command and
 read-back logic and the tree's pads sit.

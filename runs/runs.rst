@@ -59,9 +59,14 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 21   brivel_gpe  sign-off, ended early      e87253b  -212.1 (SO) n/a        -56.4 SO 0         0      3,774
 22   gpe_pipe    route ECO, sign-off        a5fed92  +9.4 (SO)   0          +1.3 SO  0         3 SO   2,129
 23   gpe_pipe    route blockage, PASS       3750a46  +9.4 (SO)   0          +1.6 SO  0         0 SO   2,129
+24   brivel_gpe  placement, slices in reach 9c65b64  +0.3        0          n/a      n/a       n/a    n/a
+24   brivel_gpe  clock tree                 9c65b64  -83.0       -596       n/a      n/a       n/a    n/a
+24   brivel_gpe  global route               9c65b64  -203.4      -8,392     +5.0     0         n/a    3,548
+24   brivel_gpe  detailed route, final      9c65b64  n/a         n/a        n/a      0         0      3,548
+24   brivel_gpe  sign-off, whole run        9c65b64  -227.8 (SO) n/a        -21.4 SO 0         0      3,548
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
-Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18 and 21 give sign-off's
+Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21 and 24 give sign-off's
 own figures (SO), with hold in capture mode in run 09. Run 10's flow
 differs from ``ab9e4c3`` in the chain-end choice and the SRAM clock
 buffers' place, which came after it. The other DRC figures are the

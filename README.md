@@ -21,18 +21,16 @@ and hold cells in yellow, other cells and fillers in grey.
 run 23 (commit `3750a46`) gives `SIGNOFF PASS gpe_pipe` with 28 checks
 passed: setup +9.4 ps at SS, hold +1.6 ps at FF, slew, clocks, DRC, LVS,
 routing and IR drop (VDD 0.388%, VSS 0.342%) pass, and so do the own
-checks on its final netlist. It is run 20's routed partition through the
-route ECO stage, with an M3 route blockage that keeps one scan enable net
-out of a VSS strap column. The top's latest whole sign-off is run 21's
-(commit `e87253b`, flow of `a0f7ad0`), built on run 20's partition. It
-passes DRC, LVS, equivalence, the grid and IR drop at the workload (VDD
-1.72%, VSS 1.82% against 2.0%), and slack, electrical, clocks and levels
-stay open. The top flow has changed since: the TAP clock leaves sit on
-their registers, the phase A chains are balanced, the floorplan repeats,
-and the slices of partitions more than 500 um from their end of the
-corridor stand 500 um from that partition (`9e93c8a`). `signoff/pending`
-lists every open item with its figure, and `runs/21_top_two_entry_slice.rst`
-and `runs/23_pipe_route_blockage.rst` give the runs.
+checks on its final netlist. The top of run 24 (commit `9c65b64`), built
+on that partition, passes DRC, LVS, routing, equivalence, crossings, the
+grid, levels and IR drop at the workload (VDD 1.72%, VSS 1.82% against
+2.0%). Slack (setup -227.8 ps at SS on descriptor inputs, hold -29.1 ps),
+clocks (port register skew 71.4 ps at SS) and electrical (80 wire buffer
+inputs over 0.32 ns) stay open. The whole run's verdict line reads FAIL
+only because the levels row in `signoff/pending` was stale; it has been
+removed and `--only levels` passes. `signoff/pending` lists every open
+item with its figure, and `runs/23_pipe_route_blockage.rst` and
+`runs/24_top_slice_reach.rst` give the runs.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -65,26 +63,26 @@ power of the specification, are estimates.
 | Partition hold, sign-off | not negative | +1.6 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 23 |
 | Partition port register skew | within 50 ps of the mean | 31.3 ps at SS | run 23 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.5%, top 16.7% | `check_final.tcl`, runs 23 and 21 |
-| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 8.5% (estimates) | `check_final.tcl`, runs 23 and 21 |
+| SLVT share | at most 32% of cells | partition 0.5%, top 8.4% | `check_final.tcl`, runs 23 and 24 |
+| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 9.6% (4,650 buffers, 339.0 of 3,548 um2; estimates) | `check_final.tcl`, runs 23 and 24 |
 | Partition DRC, LVS, routing, equivalence | clean | pass; no router marker (run 22: 3) | run 23 |
 | Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed | run 23, `3750a46` |
 | Static IR drop, partition, workload | 0.4% | VDD 0.388% (2.71 mV), VSS 0.342% (estimates) | run 23 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
-| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 296.0 ps at SS and 106.7 ps at FF (shift generator's falling-edge register latest), shift_a 88.9, shift_b 76.9, shift_c 123.1 ps at SS (estimates) | `flat_timing.tcl`, run 21 |
+| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 300.3 ps at SS and 86.3 ps at FF (shift generator's falling-edge register latest), in shift shift_a 149.6, shift_b 100.5, shift_c 124.4 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 24 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
 | Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72% at `u_pipe0`, VSS 1.82% at `u_pipe3`; own shift run: VDD 2.77% in the channel between `u_pipe3` and `u_pipe4`, VSS 3.36% by the west edge (estimates) | sign-off and `ir_shift.tcl`, run 21 |
-| Top setup and hold in the flow, run 21 | | placed -18.7 ps; tree stage -284.0 ps; global route -378.5 ps, hold +10.0 ps at FF, no overflow (the flow's worst paths are scan inputs, which sign-off does not time in func; estimates) | run 21, `a0f7ad0` |
+| Top setup and hold in the flow | | placed +0.3 ps; tree stage -83.0 ps; global route -203.4 ps, hold +5.0 ps at FF, no overflow (estimates) | run 24, `9c65b64` |
 | Top clock balance, phases and partitions | | phase taps, the shift generator's tap and 6 partition pins within 22.1 ps at SS (283 pads); fabric registers 3.8 ps from phase A's mean in shift | run 21, `a0f7ad0` |
-| Top sign-off, every check | SIGNOFF PASS | not signed off: the whole run was ended by the out-of-memory killer after 26 checks had reported. 21 pass (LVS, equivalence, grid, crossings, gatesim, mutants, coverage among them), DRC and IR drop passed but for stale pending rows, and slack, electrical and clocks stay open; routing, levels and goals run again alone: routing passes, levels is open on the partition, and goals could not judge the bench figure, which an `--only` run does not measure | run 21, `e87253b` |
+| Top sign-off, every check | SIGNOFF PASS | not signed off: 25 checks pass (DRC, LVS, routing, equivalence, crossings, grid, IR drop, goals among them); slack, clocks and electrical are open; levels failed on its stale pending row alone and passes with `--only levels` once the row was removed | run 24, `9c65b64` |
 | Partition die | at most 25,862.4 um2 (goal from RTL freeze) | 25,862.35 um2 | run 13 |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
-| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 101 to 194 | runs 20 and 21 |
+| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 24 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists (428 s) | `sim_top_netlist.py`, run 21 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: func setup -201.9 ps at SS (a scan input in func), func hold -73.3 ps at FF (descriptor inputs into the slices, 653 endpoints), shift hold -13.7 ps at FF (one path into `pipe_en[3]`); capture setup met; spreads in the clock skew row (estimates) | `flat_timing.tcl`, run 21 |
-| Top routing, antenna | clean | 0 router violations, 0 antenna violations; sign-off's routing check passes (run alone, 2,873 s) | run 21 |
-| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | 8.5%, 16.7%, 16 chains of 101 to 194 (phase A unbalanced: 155 and 101), 12.0 um | `check_final.tcl`, run 21 |
+| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists (275 s) | `sim_top_netlist.py`, run 24 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: func setup -228.0 ps at SS (descriptor inputs into the west slices, 613 endpoints), func hold -32.0 ps at SS and -24.1 ps at FF, shift hold -7.8 ps at SS (one path into `pipe_en[0]`'s synchronizer); shift and capture setup met; spreads in the clock skew row (estimates) | `flat_timing.tcl`, run 24 |
+| Top routing, antenna | clean | 0 router violations; sign-off's routing check passes | run 24 |
+| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | 9.6%, 8.4%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 24 |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3%; top 99.5% and 99.0% | `signoff run --only lock,design,bench,mutants,coverage` on the frozen RTL (CI dry run of `97e0d39`) |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100%; survivors analysed in the specification, section 14.3 | run 20 |
 
@@ -102,8 +100,8 @@ Closed:
   that corner alone and from constraints without drivers.
 - The top through scan stitching, placement, clock trees, routing, final
   database and GDS, with the six partition GDS merged as drawn
-  (`flow/lib/merge_gds.py`), and a whole sign-off run (run 18; run 21's
-  was ended after 26 checks and its routing check run again alone).
+  (`flow/lib/merge_gds.py`), and a whole sign-off run (runs 18 and 24;
+  run 21's was ended after 26 checks).
   The shift generator hangs on a balanced clock tap, so `shift_a_out` is
   timed from the mean arrival, and the spine's unstrapped top rail, the
   cause of run 16's 56.9% shift drop, is gone.
@@ -119,6 +117,10 @@ Closed:
   the nets of the route stage's markers again, and its last router
   markers, by an M3 route blockage over one strap column during that
   route (run 23).
+- Run 21's top misses that run 24 closed: the phase A chain balance
+  (`check_final.tcl`), the clock pin slew at the TAP's scan_mode register,
+  the read pointer path into `u_pipe5` and the fabric chains' heads, and
+  levels, now that the partition signs off.
 - The scan port contract: the tester drives the scanned inputs within
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
@@ -139,36 +141,28 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Top (run 21), from sign-off and flat timing:
-  - Setup: the descriptor slice's read pointer selects 108 output muxes
-    and the wires then cross up to 850 um to the partition (-148.8 ps at
-    SS into `u_pipe5`); the fabric chains' heads lie far from their scan
-    input pins (-212.1 ps in func).
-  - Port register skew 80.2 ps at SS: the slice areas' taps are balanced
-    at SS on placement estimates of 700 to 800 um trunks. On run 18's routed
-    trunks they spread from -86 to +54 ps about the mean, and in run 21
-    this also sets the descriptor input hold miss (-56.4 ps at FF, 509
-    endpoints). Two ways of balancing the taps at SS and FF together were
-    tried at the tree stage on run 21's placement and left out, since
-    neither lowered the skew at both corners. At that stage the port
-    registers arrive 40 to 80 ps after the mean that the constraints count
-    from, while on the routed top they arrived 80 ps before it, so the
-    skew has to be judged after routing.
-  - Slew over 0.32 ns on 58 pins, 57 of them at the inputs of the
-    repair's wire buffers, and 61.7 ps of clock slew at TT on four TAP
-    register pins. The TAP leaf was 93 um from those registers. It now
-    moves onto them (`2d9c08d`), for 23.9 ps at the tree stage on run 21's
-    placement. Not yet routed.
-  - The phase A chains are unbalanced (155 and 101 flops) since the
-    fabric registers took chains of their own. The flow now puts 88
-    phase A flops ahead of the fabric registers, for chains of 144 and
-    145 (`3346e51`), and enters each chain from its scan input pin, which
-    makes the `scan_in[200]` path +498.4 ps at the tree stage (run 21's
-    was -358.2 ps there). Not yet routed.
-  - Through the hierarchy, core_clk spreads 296.0 ps at SS (the shift
-    generator's registers latest) and shift_c 123.1 ps.
-  - The own shift IR run reads VDD 2.77% in the channel between `u_pipe3`
-    and `u_pipe4` and VSS 3.36% by the west edge, against 2.0%.
+- Top (run 24), from sign-off and flat timing:
+  - Setup -227.8 ps at SS on the descriptor inputs of the four slices
+    that stay at the west end (613 endpoints). Their registers are clocked
+    71 ps before the mean that the input budget counts from at SS, and
+    the hold repairs put up to nine buffers on those input wires for FF,
+    which cost about 520 ps at SS. Run 21's worst paths, the read pointer
+    into `u_pipe5` and the fabric chain heads, no longer miss: the slices
+    of far partitions now stand 500 um from them (`9e93c8a`), and each
+    chain is entered from its scan input pin (`3346e51`).
+  - Port register skew 71.4 ps at SS (run 21: 80.2 ps); TT and FF pass.
+    At the tree stage the port registers arrive after the constraints'
+    mean and on the routed top before it, so a balance for both corners
+    needs the routed arrivals. Two tap balances tried at the tree stage
+    were left out.
+  - Hold in func: -29.1 ps at SS and -21.4 ps at FF on scan inputs in
+    func (92 and 115 endpoints); in shift, -7.8 ps at SS on one path into
+    `pipe_en[0]`'s synchronizer.
+  - Slew over 0.32 ns on 80 pins, all at inputs of the repair's wire
+    buffers on long nets (run 21: 58).
+  - Through the hierarchy, core_clk spreads 300.3 ps at SS (the shift
+    generator's registers latest), and the shift phases 100.5 to 149.6 ps.
+  - The own shift IR run of the top: see the IR row above.
 
 ## Using the repository
 
