@@ -135,6 +135,8 @@ Script                   Result
 ``flat_timing.tcl``      fails: func setup -228.0 ps at SS, func hold -32.0
                          ps at SS and -24.1 ps at FF, shift hold -7.8 ps at
                          SS; core_clk spread 300.3 ps at SS, 86.3 ps at FF
-``ir_shift.tcl``         started after the sign-off; not finished when
-                         this record was written
+``ir_shift.tcl``         fails: VDD 3.06% at wire2775, VSS 3.27% at wire2743,
+                         both at x 641, y 102 um in the channel between
+                         u_pipe3 and u_pipe4, against 2.0%; 97.1 mW in
+                         shift (run 21: 2.77% and 3.36%)
 =======================  ====================================================

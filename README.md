@@ -71,7 +71,7 @@ power of the specification, are estimates.
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
 | Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 300.3 ps at SS and 86.3 ps at FF (shift generator's falling-edge register latest), in shift shift_a 149.6, shift_b 100.5, shift_c 124.4 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 24 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
-| Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72% at `u_pipe0`, VSS 1.82% at `u_pipe3`; own shift run: VDD 2.77% in the channel between `u_pipe3` and `u_pipe4`, VSS 3.36% by the west edge (estimates) | sign-off and `ir_shift.tcl`, run 21 |
+| Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72% at `u_pipe0`, VSS 1.82% at `u_pipe3`; own shift run: VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates) | sign-off and `ir_shift.tcl`, run 24 |
 | Top setup and hold in the flow | | placed +0.3 ps; tree stage -83.0 ps; global route -203.4 ps, hold +5.0 ps at FF, no overflow (estimates) | run 24, `9c65b64` |
 | Top clock balance, phases and partitions | | phase taps, the shift generator's tap and 6 partition pins within 22.1 ps at SS (283 pads); fabric registers 3.8 ps from phase A's mean in shift | run 21, `a0f7ad0` |
 | Top sign-off, every check | SIGNOFF PASS | not signed off: 25 checks pass (DRC, LVS, routing, equivalence, crossings, grid, IR drop, goals among them); slack, clocks and electrical are open; levels failed on its stale pending row alone and passes with `--only levels` once the row was removed | run 24, `9c65b64` |
@@ -162,7 +162,9 @@ Open:
     buffers on long nets (run 21: 58).
   - Through the hierarchy, core_clk spreads 300.3 ps at SS (the shift
     generator's registers latest), and the shift phases 100.5 to 149.6 ps.
-  - The own shift IR run of the top: see the IR row above.
+  - The own shift IR run of the top reads VDD 3.06% and VSS 3.27% against
+    2.0%, both at wire buffers in the channel between `u_pipe3` and
+    `u_pipe4` (run 21: 2.77% and 3.36%).
 
 ## Using the repository
 
