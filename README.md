@@ -125,7 +125,7 @@ Closed:
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
 - The top's clock-domain crossings, listed in `signoff/brivel_gpe.toml`
-  (crossings pass on run 21's top).
+  (crossings pass on run 24's top).
 - RTL freeze (tag `rtl-freeze`) and the partition die goal.
 - Own scripts, each seen to fail on its bad inputs: `check_floorplan.tcl`
   and `check_final.tcl` (utilization, hold buffers, SLVT, chains,
