@@ -120,4 +120,5 @@ Script                   Result
                          2.34% and 6.31%)
 =======================  ====================================================
 
-The placed picture ``runs/brivel_gpe_placed.png`` showed this run's placement until run 24 replaced it.
+The placed picture ``runs/brivel_gpe_placed.png`` showed this run's
+placement until run 24 replaced it.

@@ -112,12 +112,15 @@ top cell area                3,774 um2      3,548 um2
 
 The read pointer path into ``u_pipe5`` and the fabric chain heads, run
 21's worst, no longer miss. The worst setup is now the descriptor inputs
-of the four slices that stay at the west end. Their registers are clocked
-71 ps before the mean that the input budget counts from at SS, and the
-hold repairs put delay on those inputs for FF, which costs three times as
-much at SS. So the port register skew sets both the setup and the hold
-misses at the ports. The slew misses are all at inputs of the repair's
-wire buffers on long nets, 80 against run 21's 58.
+of the four slices that stay at the west end. On the worst path,
+``u_desc_slice2.entry1_q[24]`` is clocked at 848.5 ps at SS, 100 ps
+before the register that the input budget counts from (948.5 ps). Its
+input wire also carries the hold repairs' buffers (nine on that path in
+global route's report, about 520 ps at SS there). So the port register
+skew sets this setup miss. The hold misses in func are on scan inputs,
+and whether they follow the same skew was not read. The slew misses are
+all at inputs of the repair's wire buffers on long nets, 80 against run
+21's 58.
 
 Own checks
 ==========

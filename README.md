@@ -143,10 +143,10 @@ Closed:
 Open:
 - Top (run 24), from sign-off and flat timing:
   - Setup -227.8 ps at SS on the descriptor inputs of the four slices
-    that stay at the west end (613 endpoints). Their registers are clocked
-    71 ps before the mean that the input budget counts from at SS, and
-    the hold repairs put up to nine buffers on those input wires for FF,
-    which cost about 520 ps at SS. Run 21's worst paths, the read pointer
+    that stay at the west end (613 endpoints). On the worst path the
+    slice register is clocked 100 ps before the register that the input
+    budget counts from, and the input wire carries the hold repairs'
+    buffers (nine in global route's report, about 520 ps at SS there). Run 21's worst paths, the read pointer
     into `u_pipe5` and the fabric chain heads, no longer miss: the slices
     of far partitions now stand 500 um from them (`9e93c8a`), and each
     chain is entered from its scan input pin (`3346e51`).
