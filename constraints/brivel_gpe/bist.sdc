@@ -143,11 +143,14 @@ set_output_delay {*}$tap_outside -min 0                        $tap_output
 # Asynchronous inputs
 # ============================================================================
 
-# The resets start from their own clocks' edges, so that the bounds below
-# have an arrival to count from
-set_input_delay 0 {*}$core_outside   [get_ports rst_n]
-set_input_delay 0 {*}$fabric_outside [get_ports hresetn]
-set_input_delay 0 {*}$tap_outside    [get_ports trst_n]
+# The resets count from their clocks' edges at the ports, not from the
+# registers' mean arrival, so that each bound below, which ignores clock
+# latency, is the reset wire's own delay. Counted from the mean arrival
+# (about 970 ps at SS), one core period left rst_n about 30 ps for its wire
+# and the input buffer, and run 25 missed it by 23.0 ps at SS.
+set_input_delay 0 -clock core_clk   [get_ports rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports hresetn]
+set_input_delay 0 -clock tck        [get_ports trst_n]
 
 # rst_n enters a two-flop synchronizer, so it has no timing relation to
 # core_clk; one core period bounds the wire to the first stage

@@ -152,10 +152,12 @@ set_output_delay {*}$tap_outside -min 0                        $tap_output
 # Asynchronous inputs
 # ============================================================================
 
-# The resets start from the clock edges that they meet, so that the bounds
-# below have an arrival to count from
-set_input_delay 0 {*}$shift_outside [get_ports {rst_n hresetn}]
-set_input_delay 0 {*}$tap_outside   [get_ports trst_n]
+# The resets count from the edges of the clocks that they meet at the
+# ports, not from the registers' mean arrival, so that each bound below,
+# which ignores clock latency, is the reset wire's own delay, as in the
+# functional modes
+set_input_delay 0 -clock shift_a [get_ports {rst_n hresetn}]
+set_input_delay 0 -clock tck     [get_ports trst_n]
 
 # In scan mode rst_n bypasses its synchronizer and reaches every scanned
 # register, and the tester changes it only between shift bursts. Half a
