@@ -247,8 +247,11 @@ proc output_pin {name} {
   lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0
 }
 
+# Pin properties are in the constraints' time unit, ps, where the path and
+# worst slack commands give seconds. Run 25's build read the property
+# as seconds, so every floor below stood at 0 ps, not at its setting.
 proc through_slack {name side} {
-  ps [get_property [output_pin $name] slack_$side]
+  get_property [output_pin $name] slack_$side
 }
 
 # Each round swaps every cell of each failing path one flavour faster at
