@@ -131,8 +131,20 @@ $(TOP_BUILD)/5_4_timing_eco.odb: $(TOP_BUILD)/timing_eco.key
 	$(call top_run,5_4_timing_eco_pads,$(TOP_ENV) ECO_STEP=pads $(OPENROAD) flow/brivel_gpe/timing_eco.tcl)
 	$(call top_run,5_4_timing_eco,$(TOP_ENV) ECO_STEP=paths $(OPENROAD) flow/brivel_gpe/timing_eco.tcl)
 
+# Cells added and removed on the routed top, and their routes: the
+# extraction, the functional and shift sessions and the route (cell_eco.tcl)
+$(TOP_BUILD)/cell_eco.key: $(TOP_BUILD)/5_4_timing_eco.odb flow/brivel_gpe/cell_eco.tcl flow/brivel_gpe/clock.tcl \
+                           flow/lib/top.tcl $(TOP_BLOCK) $(TOP_SDC) $(TOP_SETUP) FORCE
+	$(call stage_key,)
+
+$(TOP_BUILD)/5_5_cell_eco.odb: $(TOP_BUILD)/cell_eco.key
+	$(call top_run,5_5_cell_eco_extract,$(TOP_ENV) ECO_STEP=extract $(OPENROAD) flow/brivel_gpe/cell_eco.tcl)
+	$(call top_run,5_5_cell_eco_func,$(TOP_ENV) ECO_STEP=func $(OPENROAD) flow/brivel_gpe/cell_eco.tcl)
+	$(call top_run,5_5_cell_eco_shift,$(TOP_ENV) ECO_STEP=shift $(OPENROAD) flow/brivel_gpe/cell_eco.tcl)
+	$(call top_run,5_5_cell_eco,$(TOP_ENV) ECO_STEP=route $(OPENROAD) flow/brivel_gpe/cell_eco.tcl)
+
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
-top-route: $(TOP_BUILD)/5_4_timing_eco.odb
+top-route: $(TOP_BUILD)/5_5_cell_eco.odb
 
 # ============================================================================
 # Final database and GDS
@@ -141,11 +153,11 @@ top-route: $(TOP_BUILD)/5_4_timing_eco.odb
 # The partitions' GDS comes from their own final stage
 TOP_BLOCK_GDS ?= build/gpe_pipe/final/gpe_pipe.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_4_timing_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_5_cell_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
 	$(call stage_key,)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.key
-	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_4_timing_eco $(OPENROAD) flow/lib/final.tcl)
+	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_5_cell_eco $(OPENROAD) flow/lib/final.tcl)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS) flow/lib/gds.sh flow/lib/merge_gds.py
 	$(call top_run,6_gds,bash flow/lib/gds.sh brivel_gpe $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds \

@@ -1,0 +1,489 @@
+# ============================================================================
+# cell_eco.tcl : cells added and removed on the routed top, and their routes
+# ============================================================================
+
+# The timing ECO (timing_eco.tcl) changes flavours alone and leaves three
+# kinds of miss that need other cells:
+#   1. setup: the hold repair of the global route stage put up to ten
+#      buffers on a descriptor input, sized on its estimates, and routed
+#      they take more delay than the input's budget leaves. On each path
+#      that misses, hold buffers go, largest delay at SS first, while the
+#      worst hold path through each keeps eco_hold_floor_ps at SS, FF and
+#      TT;
+#   2. slew: a net from a turn buffer runs about 150 um on M3 down its
+#      channel, and its far pin read up to 0.41 ns at SS against 0.32 ns in
+#      run 25. Each two-pin net over eco_slew_min_um whose load reads over
+#      eco_slew_target_ps gets a buffer halfway along;
+#   3. hold: each endpoint short of eco_hold_target_ps at a corner gets
+#      buffers at its pin, as many as its shortfall needs at FF, if its
+#      setup slack keeps eco_setup_floor_ps after them at SS.
+# The new cells are legalized with every other cell locked, the nets whose
+# pins changed lose their wires, and global and detailed route connect them
+# again around the rest.
+#
+# Sessions (ECO_STEP):
+#   extract  writes the routed database's parasitics and saves nothing
+#            (saving after an extraction rewrote its wires: timing_eco.tcl)
+#   func     setup, slew and hold under the functional constraints, at SS,
+#            FF and TT; saves 5_5_cell_eco_func with no new routes
+#   shift    hold under the shift constraints; saves 5_5_cell_eco_shift
+#   route    legalizes, routes the changed nets and fills; saves
+#            5_5_cell_eco
+# The sessions pass the changed nets in $build/cell_eco.nets.
+
+source flow/lib/common.tcl
+source flow/brivel_gpe/clock.tcl
+
+set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "func"}]
+if {$eco_step ni {extract func shift route}} {
+  error "cell_eco.tcl: ECO_STEP is extract, func, shift or route, not $eco_step"
+}
+set source_stage 5_4_timing_eco
+set spef         $build/cell_eco.spef
+set nets_file    $build/cell_eco.nets
+
+foreach {name value} {
+  eco_hold_floor_ps    15.0
+  eco_setup_floor_ps   15.0
+  eco_setup_target_ps  10.0
+  eco_hold_target_ps   5.0
+  eco_slew_target_ps   260.0
+  eco_slew_min_um      60.0
+  eco_slew_buffer      BUFx6f_ASAP7_75t_L
+  eco_hold_buffer      BUFx2_ASAP7_75t_R
+} {
+  if {![info exists $name]} { set $name $value }
+}
+
+if {$eco_step eq "extract"} {
+  read_db $build/$source_stage.odb
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+# Path and worst slack commands give seconds; pin properties and reports
+# give the constraints' unit, ps
+proc ps {seconds} { expr {$seconds * 1e12} }
+
+proc slack_summary {label} {
+  set setup [ps [sta::worst_slack_cmd max]]
+  set hold  [ps [sta::worst_slack_cmd min]]
+  set tns   [ps [sta::total_negative_slack_cmd max]]
+  puts [format "eco %-18s setup %8.1f ps (TNS %10.1f), hold %7.1f ps" $label $setup $tns $hold]
+}
+
+# The nets whose wires must go, by name, kept across sessions
+set changed_nets [dict create]
+proc mark_net {name} {
+  global changed_nets
+  if {$name ne ""} { dict set changed_nets $name 1 }
+}
+proc read_changed_nets {} {
+  global nets_file
+  if {![file exists $nets_file]} {
+    error "cell_eco.tcl: no $nets_file (run the func session first)"
+  }
+  set channel [open $nets_file]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    mark_net $name
+  }
+  close $channel
+}
+proc write_changed_nets {} {
+  global nets_file changed_nets
+  set channel [open $nets_file w]
+  puts $channel [join [lsort [dict keys $changed_nets]] "\n"]
+  close $channel
+}
+
+# Centre of an instance's pin, or of the instance, in um
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc db_iterm {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm eq "NULL"} {
+    error "cell_eco.tcl: no pin [get_full_name $pin] in the database"
+  }
+  return $iterm
+}
+
+# New cells are named eco_STEP_slew_N and hold_eco_STEP_N: hold buffers
+# begin with hold, as the hold repair's do, so that the hold buffer share
+# (scripts/check_final.tcl) counts them
+set new_count 0
+proc new_name {kind} {
+  global new_count eco_step
+  incr new_count
+  if {$kind eq "hold"} { return "hold_eco_${eco_step}_$new_count" }
+  return "eco_${eco_step}_${kind}_$new_count"
+}
+proc new_cell {name} {
+  regexp {^(hold_)?eco_} $name
+}
+
+# A buffer goes by moving its loads onto its input net; its output net
+# goes with it. remove_buffers left every named hold buffer in place
+# (RSZ-0026, 0 removed). A buffer that drives a port stays.
+proc remove_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cell_eco.tcl: no buffer $name to remove"
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+    return 0
+  }
+  mark_net [$input getName]
+  mark_net [$output getName]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# ============================================================================
+# Routing session
+# ============================================================================
+
+if {$eco_step eq "route"} {
+  read_db $build/5_5_cell_eco_shift.odb
+  read_changed_nets
+  set block [ord::get_db_block]
+
+  # New cells are PLACED; every other placed cell is locked while they are
+  # legalized, so that no routed cell moves, and placed again after
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] eq "PLACED" && ![new_cell [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets of moved cells count as changed too (a legalized new cell's nets
+  # are marked already)
+  set destroyed 0
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco route: [dict size $changed_nets] changed net(s), $destroyed wire(s) taken out"
+
+  lassign $routing_layers bottom_layer top_layer
+  set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
+  foreach {layers adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -start_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/5_5_cell_eco.congestion.rpt
+  detailed_route -output_drc $build/reports/5_5_cell_eco.drc.rpt \
+    -droute_end_iter $route_iterations -verbose 1
+  filler_placement [lmap vt $vt_flavors {string cat FILLER*_ASAP7_75t_ $vt}]
+  save_top_stage 5_5_cell_eco
+  file delete $spef
+  exit
+}
+
+# ============================================================================
+# Timing sessions
+# ============================================================================
+
+if {![file exists $spef]} {
+  error "cell_eco.tcl: no extraction at $spef (ECO_STEP=extract first)"
+}
+if {$eco_step eq "func"} {
+  read_db $build/$source_stage.odb
+} else {
+  read_db $build/5_5_cell_eco_func.odb
+  read_changed_nets
+}
+set block [ord::get_db_block]
+
+# Fillers leave room for the new cells
+remove_fillers
+
+read_top_corners {ss ff tt}
+read_spef $spef
+if {$eco_step eq "func"} {
+  read_tree_sdc
+} else {
+  set ::clock_tree_built 1
+  read_checked_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+}
+set_dont_use $dont_use_cells
+protect_fixed_cells
+slack_summary start
+
+# Every change is chosen before the first edit and applied afterwards;
+# only the worst slacks are read after the edits. A path end that
+# find_timing_paths returns is freed by the next path query, and using it
+# then stopped the session, so each list of ends is read into names and
+# figures before any other query.
+
+# Delay of a buffer on the worst path of a kind through it at a corner,
+# and that path's slack, both in ps, read from the path report; a report
+# that does not parse stops the stage
+proc buffer_delay {name min_max corner} {
+  sta::redirect_string_begin
+  report_checks -path_delay $min_max -through [get_pins $name/Y] -corner $corner \
+    -format full -fields {input_pins} -digits 3
+  set text [sta::redirect_string_end]
+  if {[string match "*No paths found*" $text]} { return {} }
+  set delay ""
+  set slack ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)\s} $line -> value pin] && $pin eq "$name/Y"} {
+      set delay $value
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack\s} $line -> value]} {
+      set slack $value
+    }
+  }
+  if {$delay eq "" || $slack eq ""} {
+    error "cell_eco.tcl: no delay or slack of $name in its $min_max path report at $corner"
+  }
+  list $delay $slack
+}
+
+# ----------------------------------------------------------------------------
+# Hold: a buffer at the endpoint pin of each path that misses
+# ----------------------------------------------------------------------------
+
+# The hold buffer's delay, shortest at FF and longest at SS, is read from
+# the worst paths through a cell of its master already in the design.
+proc master_delays {master} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set fast [buffer_delay [$inst getName] min ff]
+    set slow [buffer_delay [$inst getName] max ss]
+    if {$fast eq "" || $slow eq ""} continue
+    return [list [lindex $fast 0] [lindex $slow 0]]
+  }
+  error "cell_eco.tcl: no timed $master in the design to read its delay from"
+}
+
+# Each endpoint short of eco_hold_target_ps at some corner gets as many
+# buffers as cover the shortfall at FF's delay, if its setup slack keeps
+# eco_setup_floor_ps after them at SS's delay; returns the plan as
+# endpoint pin, count
+proc plan_hold {label} {
+  global eco_hold_buffer eco_hold_target_ps eco_setup_floor_ps
+  lassign [master_delays $eco_hold_buffer] fast slow
+  puts [format "eco %s hold: %s takes %.1f ps at FF and %.1f ps at SS" $label $eco_hold_buffer $fast $slow]
+  set plan {}
+  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$eco_hold_target_ps * 1e-12}]] {
+    list [get_full_name [$end pin]] [ps [$end slack]]
+  }]
+  foreach end $ends {
+    lassign $end pin_name hold
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { set pin [get_ports $pin_name] }
+    set setup [get_property $pin slack_max]
+    set count [expr {int(ceil(($eco_hold_target_ps - $hold) / $fast))}]
+    if {[get_property $pin is_port]} {
+      puts [format "eco %s hold: %s %.1f ps, a port, left as it is" $label $pin_name $hold]
+      continue
+    }
+    if {$setup ne "INF" && $setup - $count * $slow < $eco_setup_floor_ps} {
+      puts [format "eco %s hold: %s %.1f ps, setup %.1f ps leaves no room for %d buffer(s), left as it is" \
+        $label $pin_name $hold $setup $count]
+      continue
+    }
+    puts [format "eco %s hold: %s %.1f ps, setup %s ps, %d buffer(s)" $label $pin_name $hold $setup $count]
+    lappend plan $pin_name $count
+  }
+  return $plan
+}
+
+proc apply_hold {label plan} {
+  global eco_hold_buffer
+  set master [lindex [get_lib_cells */$eco_hold_buffer] 0]
+  set added 0
+  foreach {pin_name count} $plan {
+    for {set i 0} {$i < $count} {incr i} {
+      set iterm [db_iterm [get_pins $pin_name]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch]} {
+        error "cell_eco.tcl: $pin_name has no net that may change"
+      }
+      set name [new_name hold]
+      mark_net [$net getName]
+      insert_buffer -load_pins [list [get_pins $pin_name]] -buffer_cell $master \
+        -location [iterm_xy $iterm] -buffer_name $name -net_name ${name}_net
+      mark_net ${name}_net
+      incr added
+    }
+  }
+  puts "eco $label hold: $added buffer(s) at [expr {[llength $plan] / 2}] endpoint(s)"
+}
+
+if {$eco_step eq "shift"} {
+  apply_hold shift [plan_hold shift]
+  slack_summary "shift end"
+  write_changed_nets
+  save_top_stage 5_5_cell_eco_shift
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# 1. Setup: hold buffers out of paths that miss
+# ----------------------------------------------------------------------------
+
+# A hold buffer is one that the hold repair named
+proc hold_buffer {name} {
+  global block
+  if {![regexp {(^|/)hold[0-9]+$} $name]} { return 0 }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} { return 0 }
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Each path short of eco_setup_target_ps loses its hold buffers with the
+# largest delay at SS first, while the hold slack of the worst hold path
+# through every one of them keeps eco_hold_floor_ps at each corner, less
+# the delay of the buffers already taken. A buffer taken for one path
+# counts for every path through it.
+set removed [dict create]
+set ends {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max [expr {$eco_setup_target_ps * 1e-12}]] {
+  set names {}
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {[lsearch -exact $names $name] < 0 && [hold_buffer $name]} { lappend names $name }
+  }
+  lappend ends [list [get_full_name [$end pin]] [ps [$end slack]] $names]
+}
+foreach end $ends {
+  lassign $end end_name end_slack names
+  set deficit [expr {$eco_setup_target_ps - $end_slack}]
+  if {[llength $names] == 0} continue
+  set room [dict create ss Inf ff Inf tt Inf]
+  set gains {}
+  set gained 0.0
+  foreach name $names {
+    if {[dict exists $removed $name]} {
+      set gained [expr {$gained + [dict get $removed $name]}]
+      continue
+    }
+    set setup [buffer_delay $name max ss]
+    if {$setup eq ""} continue
+    set costs [dict create]
+    set usable 1
+    foreach corner {ss ff tt} {
+      set hold [buffer_delay $name min $corner]
+      if {$hold eq ""} { set usable 0; break }
+      lassign $hold delay slack
+      dict set costs $corner $delay
+      dict set room $corner [expr {min([dict get $room $corner], $slack - $eco_hold_floor_ps)}]
+    }
+    if {$usable} { lappend gains [list $name [lindex $setup 0] $costs] }
+  }
+  set spent [dict create ss 0.0 ff 0.0 tt 0.0]
+  foreach entry [lsort -real -decreasing -index 1 $gains] {
+    if {$gained >= $deficit} break
+    lassign $entry name gain costs
+    set fits 1
+    foreach corner {ss ff tt} {
+      if {[dict get $spent $corner] + [dict get $costs $corner] > [dict get $room $corner]} { set fits 0 }
+    }
+    if {!$fits} continue
+    foreach corner {ss ff tt} {
+      dict set spent $corner [expr {[dict get $spent $corner] + [dict get $costs $corner]}]
+    }
+    dict set removed $name $gain
+    set gained [expr {$gained + $gain}]
+  }
+  puts [format "eco setup: %s %.1f ps, %d hold buffer(s) on the path, %.1f ps of them taken out" \
+    $end_name $end_slack [llength $names] $gained]
+}
+
+# ----------------------------------------------------------------------------
+# 2. Slew: a buffer halfway along each long two-pin net over the target
+# ----------------------------------------------------------------------------
+
+# Two-pin nets whose load pin reads over eco_slew_target_ps, below the
+# limit of 320 ps for the difference between this extraction and sign-off's
+set slew_nets {}
+foreach net [get_nets -hierarchical *] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} continue
+  set slew [get_property $loads slew_max]
+  if {$slew eq "" || $slew < $eco_slew_target_ps} continue
+  set net_name [get_full_name $net]
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} continue
+  lassign [iterm_xy [db_iterm $drivers]] dx dy
+  lassign [iterm_xy [db_iterm $loads]] lx ly
+  set length [expr {abs($dx - $lx) + abs($dy - $ly)}]
+  if {$length < $eco_slew_min_um} continue
+  lappend slew_nets [list $net_name [$db_net getName] [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}] $slew $length]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+set taken 0
+foreach name [dict keys $removed] {
+  incr taken [remove_buffer $name]
+}
+puts "eco setup: $taken of [dict size $removed] hold buffer(s) taken out"
+
+set slew_buffer [lindex [get_lib_cells */$eco_slew_buffer] 0]
+foreach entry $slew_nets {
+  lassign $entry net_name db_name x y slew length
+  set name [new_name slew]
+  mark_net $db_name
+  insert_buffer -net [get_nets $net_name] -buffer_cell $slew_buffer -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  mark_net ${name}_net
+  puts [format "eco slew: %s on %s, %.1f ps over %.0f um" $name $net_name $slew $length]
+}
+puts "eco slew: [llength $slew_nets] buffer(s)"
+
+# ----------------------------------------------------------------------------
+# 3. Hold
+# ----------------------------------------------------------------------------
+
+# Planned after the other edits, since the slew buffers speed their paths
+# up. Their new nets have no extracted wire until the stage is extracted
+# again, and the nets that they split keep theirs.
+apply_hold func [plan_hold func]
+
+write_changed_nets
+puts "eco func: [dict size $changed_nets] net(s) to route again"
+slack_summary end
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+save_top_stage 5_5_cell_eco_func
