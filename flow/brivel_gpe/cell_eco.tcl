@@ -50,6 +50,7 @@ foreach {name value} {
   eco_slew_target_ps   260.0
   eco_slew_min_um      60.0
   eco_slew_buffer      BUFx6f_ASAP7_75t_L
+  eco_skew_buffer      BUFx4_ASAP7_75t_L
   eco_hold_buffer      BUFx2_ASAP7_75t_R
 } {
   if {![info exists $name]} { set $name $value }
@@ -383,10 +384,14 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoin
   }
   lappend ends [list [get_full_name [$end pin]] [ps [$end slack]] $names]
 }
+set short_ends [dict create]
 foreach end $ends {
   lassign $end end_name end_slack names
   set deficit [expr {$eco_setup_target_ps - $end_slack}]
-  if {[llength $names] == 0} continue
+  if {[llength $names] == 0} {
+    dict set short_ends $end_name $deficit
+    continue
+  }
   set room [dict create ss Inf ff Inf tt Inf]
   set gains {}
   set gained 0.0
@@ -425,6 +430,9 @@ foreach end $ends {
   }
   puts [format "eco setup: %s %.1f ps, %d hold buffer(s) on the path, %.1f ps of them taken out" \
     $end_name $end_slack [llength $names] $gained]
+  if {$gained < $deficit} {
+    dict set short_ends $end_name [expr {$deficit - $gained}]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -451,6 +459,77 @@ foreach net [get_nets -hierarchical *] {
 }
 
 # ----------------------------------------------------------------------------
+# 2b. Setup left over: the endpoint's last wire, or its clock
+# ----------------------------------------------------------------------------
+
+# An endpoint still short after the hold buffers gets a buffer halfway
+# along its own net, if that net has two pins and is long: on run 25 a
+# partition's reset pin read 113 ps of slew from 100 um of wire, and the
+# partition's setup time on it follows that slew. Otherwise a register
+# endpoint may take its clock later through one buffer at its clock pin,
+# if the hold slack at its inputs and the setup slack of the paths that
+# it launches keep their floors after that buffer's delay.
+set slew_names [lmap entry $slew_nets {lindex $entry 0}]
+lassign [master_delays $eco_skew_buffer] skew_fast skew_slow
+puts [format "eco setup: %s takes %.1f ps at FF and %.1f ps at SS" $eco_skew_buffer $skew_fast $skew_slow]
+set skew_pins {}
+dict for {end_name remaining} $short_ends {
+  set pin [get_pins -quiet $end_name]
+  if {$pin eq ""} {
+    puts [format "eco setup: %s short by %.1f ps, a port, left as it is" $end_name $remaining]
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set db_net [sta::sta_to_db_net $net]
+  if {[llength $loads] == 1 && [llength $drivers] == 1 && $db_net ne "NULL" &&
+      ![$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL"} {
+    lassign [iterm_xy [db_iterm $drivers]] dx dy
+    lassign [iterm_xy [db_iterm $loads]] lx ly
+    set length [expr {abs($dx - $lx) + abs($dy - $ly)}]
+    set net_name [get_full_name $net]
+    if {$length >= $eco_slew_min_um} {
+      if {$net_name ni $slew_names} {
+        lappend slew_nets [list $net_name [$db_net getName] [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}] \
+          [get_property $loads slew_max] $length]
+        lappend slew_names $net_name
+      }
+      puts [format "eco setup: %s short by %.1f ps, a buffer halfway along its %.0f um net" $end_name $remaining $length]
+      continue
+    }
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  set clock [get_pins -quiet [get_full_name $cell]/CLK]
+  if {![regexp {^(SDF|DFF)} $master] || $clock eq ""} {
+    puts [format "eco setup: %s short by %.1f ps, left as it is" $end_name $remaining]
+    continue
+  }
+  set clock_net [sta::sta_to_db_net [get_nets -of_objects $clock]]
+  set hold_room Inf
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $input] eq [get_full_name $clock]} continue
+    set slack [get_property $input slack_min]
+    if {[string is double -strict $slack]} { set hold_room [expr {min($hold_room, $slack)}] }
+  }
+  set launch_room Inf
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {[string is double -strict $slack]} { set launch_room [expr {min($launch_room, $slack)}] }
+  }
+  if {$clock_net eq "NULL" || [$clock_net isDoNotTouch] ||
+      $hold_room - $skew_fast < $eco_hold_floor_ps || $launch_room - $skew_slow < $eco_setup_floor_ps} {
+    puts [format "eco setup: %s short by %.1f ps, no room for a later clock (hold %s ps, launch %s ps)" \
+      $end_name $remaining $hold_room $launch_room]
+    continue
+  }
+  puts [format "eco setup: %s short by %.1f ps, clock later (hold %.1f ps, launch %.1f ps)" \
+    $end_name $remaining $hold_room $launch_room]
+  lappend skew_pins [get_full_name $clock]
+}
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -471,6 +550,18 @@ foreach entry $slew_nets {
   puts [format "eco slew: %s on %s, %.1f ps over %.0f um" $name $net_name $slew $length]
 }
 puts "eco slew: [llength $slew_nets] buffer(s)"
+
+set skew_buffer [lindex [get_lib_cells */$eco_skew_buffer] 0]
+foreach pin_name [lsort -unique $skew_pins] {
+  set iterm [db_iterm [get_pins $pin_name]]
+  set name [new_name skew]
+  mark_net [[$iterm getNet] getName]
+  insert_buffer -load_pins [list [get_pins $pin_name]] -buffer_cell $skew_buffer \
+    -location [iterm_xy $iterm] -buffer_name $name -net_name ${name}_net
+  mark_net ${name}_net
+  puts "eco setup: $name at $pin_name"
+}
+puts "eco setup: [llength [lsort -unique $skew_pins]] clock pin buffer(s)"
 
 # ----------------------------------------------------------------------------
 # 3. Hold
