@@ -180,8 +180,7 @@ if {$eco_step eq "route"} {
   }
   check_placement -verbose
 
-  # Nets of moved cells count as changed too (a legalized new cell's nets
-  # are marked already)
+  # Only the new cells moved, and their nets are marked already
   set destroyed 0
   foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
