@@ -164,6 +164,41 @@ if {$eco_step eq "route"} {
   read_changed_nets
   set block [ord::get_db_block]
 
+  lassign $routing_layers bottom_layer top_layer
+  set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
+  foreach {layers adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+
+  # The incremental global route takes only the nets that change while it
+  # is open, and the cells and nets of the earlier sessions changed before
+  # this one. So it opens first, and each changed net has one pin taken
+  # off and put back, which marks it. insert_buffer may add a number to
+  # the names that it is given, so the new cells' nets are taken from the
+  # cells themselves. A first version opened the route after legalization:
+  # it marked no net, and the detailed route had no guides for the new
+  # nets.
+  global_route -start_incremental -allow_congestion
+  foreach inst [$block getInsts] {
+    if {![new_cell [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        mark_net [$net getName]
+      }
+    }
+  }
+  set marked 0
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+
   # New cells are PLACED; every other placed cell is locked while they are
   # legalized, so that no routed cell moves, and placed again after
   set locked {}
@@ -180,7 +215,6 @@ if {$eco_step eq "route"} {
   }
   check_placement -verbose
 
-  # Only the new cells moved, and their nets are marked already
   set destroyed 0
   foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
@@ -191,18 +225,23 @@ if {$eco_step eq "route"} {
       incr destroyed
     }
   }
-  puts "eco route: [dict size $changed_nets] changed net(s), $destroyed wire(s) taken out"
+  puts "eco route: [dict size $changed_nets] changed net(s), $marked marked for the global route, $destroyed wire(s) taken out"
 
-  lassign $routing_layers bottom_layer top_layer
-  set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
-  foreach {layers adjustment} $global_route_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-  global_route -start_incremental -allow_congestion
-  global_route -end_incremental -allow_congestion \
+  global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $build/reports/5_5_cell_eco.congestion.rpt
   detailed_route -output_drc $build/reports/5_5_cell_eco.drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
+
+  # Every net with two pins or more has a wire again
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+  }
+  if {[llength $unrouted]} {
+    error "cell_eco.tcl: [llength $unrouted] net(s) without a wire after the route: [lrange $unrouted 0 19]"
+  }
   filler_placement [lmap vt $vt_flavors {string cat FILLER*_ASAP7_75t_ $vt}]
   save_top_stage 5_5_cell_eco
   file delete $spef
