@@ -170,35 +170,6 @@ if {$eco_step eq "route"} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 
-  # The incremental global route takes only the nets that change while it
-  # is open, and the cells and nets of the earlier sessions changed before
-  # this one. So it opens first, and each changed net has one pin taken
-  # off and put back, which marks it. insert_buffer may add a number to
-  # the names that it is given, so the new cells' nets are taken from the
-  # cells themselves. A first version opened the route after legalization:
-  # it marked no net, and the detailed route had no guides for the new
-  # nets.
-  global_route -start_incremental -allow_congestion
-  foreach inst [$block getInsts] {
-    if {![new_cell [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        mark_net [$net getName]
-      }
-    }
-  }
-  set marked 0
-  foreach name [dict keys $changed_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
-
   # New cells are PLACED; every other placed cell is locked while they are
   # legalized, so that no routed cell moves, and placed again after
   set locked {}
@@ -225,9 +196,15 @@ if {$eco_step eq "route"} {
       incr destroyed
     }
   }
-  puts "eco route: [dict size $changed_nets] changed net(s), $marked marked for the global route, $destroyed wire(s) taken out"
+  puts "eco route: [dict size $changed_nets] changed net(s), $destroyed wire(s) taken out"
 
-  global_route -end_incremental -allow_congestion -verbose \
+  # A whole global route gives every net its guides. The incremental one
+  # (global_route -start_incremental and -end_incremental around the
+  # edits, with each changed net's pin taken off and put back) rerouted
+  # 149 nets and left 207 of the new cells' nets, made in the earlier
+  # sessions, without guides. The whole route took under three minutes in
+  # the global route stage.
+  global_route -verbose {*}$global_route_options \
     -congestion_report_file $build/reports/5_5_cell_eco.congestion.rpt
   detailed_route -output_drc $build/reports/5_5_cell_eco.drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
