@@ -66,12 +66,21 @@ Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold
 24   brivel_gpe  sign-off, whole run        9c65b64  -227.8 (SO) n/a        -21.4 SO 0         0      3,548
 25   brivel_gpe  timing ECO, Vt swaps       0e35b41  -31.1       -98        n/a      n/a       0      3,548
 25   brivel_gpe  sign-off, whole run        0e35b41  -38.5 (SO)  -250 (SO)  -7.8 SO  n/a       0      3,548
+26   brivel_gpe  clock tree, reset SDC      86a190a  -69.9       -234       n/a      n/a       n/a    3,366
+26   brivel_gpe  global route               86a190a  -395.2      -30,245    -70.3    0         n/a    3,605
+26   brivel_gpe  detailed route             86a190a  n/a         n/a        n/a      0         0      3,605
+26   brivel_gpe  timing ECO, floors         6955913  -194.7      -1,962     n/a      n/a       0      3,605
+26   brivel_gpe  cell ECO, routed           ebd9dad  n/a         n/a        n/a      n/a       0      3,640
+26   brivel_gpe  sign-off, whole run        ebd9dad  -46.7 (SO)  -206 (SO)  -3.7 SO  n/a       0      3,640
 ===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
 
-Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21, 24 and 25 give
-sign-off's own figures (SO), with hold in capture mode in run 09. The
-first row of run 25 gives the timing ECO stage's own figures, the worst
-of SS, FF and TT; its hold there is -13.4 ps. Run 10's flow
+Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21, 24, 25 and 26
+give sign-off's own figures (SO), with hold in capture mode in run 09. The
+first row of run 25 and the timing ECO row of run 26 give the timing ECO
+stage's own figures, the worst of SS, FF and TT; their hold there is
+-13.4 ps and -7.1 ps. Run 26's clock tree and global route rows give the
+tree stage's and the global route stage's reports; its cell area after
+the cell ECO is ``check_final.tcl``'s. Run 10's flow
 differs from ``ab9e4c3`` in the chain-end choice and the SRAM clock
 buffers' place, which came after it. The other DRC figures are the
 router's own violation counts. Run 10's one marker is sign-off's routing

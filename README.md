@@ -21,27 +21,24 @@ and hold cells in yellow, other cells and fillers in grey.
 run 23 (commit `3750a46`) gives `SIGNOFF PASS gpe_pipe` with 28 checks
 passed: setup +9.4 ps at SS, hold +1.6 ps at FF, slew, clocks, DRC, LVS,
 routing and IR drop (VDD 0.388%, VSS 0.342%) pass, and so do the own
-checks on its final netlist. The top of run 25 is run 24's routed top
-(commit `9c65b64`) after the new timing ECO stage of Vt swaps (flow of
-`0e35b41`), built on that partition. Its whole sign-off run (`--record`) reads
-`SIGNOFF FAIL` with 26 checks passed: clocks now pass (port register
-skew 41.9 ps at SS; run 24: 71.4 ps), and DRC, LVS, routing,
-equivalence, crossings, the grid and goals pass. Levels failed because
-the top's build had written the partition's GDS again from the same DEF,
-and no partition run had judged that file; for the same reason the run
-counted no partition power (11.6 mW, run 24: 576.2 mW), so its IR figures
-leave the partitions out and are not a result. A partition sign-off run on that GDS then gave
-`SIGNOFF PASS gpe_pipe` (28 passed, run 23's figures), and `--only
-power,ir,levels` on the top then passes all three: 576.3 mW, IR drop VDD
-1.72% and VSS 1.82%, levels. With that, every sign-off check of the top
-passes but slack and electrical. Slack stays open: setup
--38.5 ps at SS on 38 descriptor inputs (run 24: -227.8 ps on 613), hold
--7.8 ps at FF and -5.1 ps at TT on scan inputs into the partitions, and
--11.0 ps at SS on one shift path into `pipe_en[0]`'s synchronizer.
-Electrical stays open: 74 pins over the 0.32 ns slew limit at SS, all
-after the turn buffers at the channels' mouths. `signoff/pending` lists
+checks on its final netlist. The top of run 26 was built again from its
+floorplan on that partition (flow of `ebd9dad`), with reset constraints
+that count from the clocks' edges at the ports, the timing ECO's 15 ps
+floors in force, and the new cell ECO stage, which takes hold buffers out
+of descriptor paths, buffers long nets and adds hold buffers on the
+routed top. Its whole sign-off run (`--record`) reads `SIGNOFF OPEN
+brivel_gpe` with 27 checks passed: every miss stands in `signoff/pending`.
+DRC, LVS, routing, equivalence, crossings, clocks (port register skew
+41.7 ps), the grid, power (576.6 mW), IR drop (VDD 1.72%, VSS 1.82%),
+levels and goals pass. Slack and electrical stay open: setup -46.7 ps at
+SS on 17 endpoints (run 25: -38.5 ps on 38), hold -3.7 ps at FF on one
+slice register (run 25: -7.8 ps on 22, and -11.0 ps in shift, now met),
+and 7 pins over the 0.32 ns slew limit at SS (run 25: 74). The own
+checks on run 26 fail on hold buffers (10.6% of cell area, limit 10%)
+and flat timing, and the top's shift IR drop was not run again (3.06%
+and 3.27% on run 24's grid, which run 26 keeps). `signoff/pending` lists
 every open item with its figure, and `runs/23_pipe_route_blockage.rst` and
-`runs/25_top_timing_eco.rst` give the runs.
+`runs/26_top_cell_eco.rst` give the runs.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -74,26 +71,26 @@ power of the specification, are estimates.
 | Partition hold, sign-off | not negative | +1.6 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 23 |
 | Partition port register skew | within 50 ps of the mean | 31.3 ps at SS | run 23 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.5%, top 11.9% (3,036 of 25,417 cells; run 24: 8.4%) | `check_final.tcl`, runs 23 and 25 |
-| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 9.6% (4,650 buffers, 339.0 of 3,548 um2; estimates) | `check_final.tcl`, runs 23 and 25 |
+| SLVT share | at most 32% of cells | partition 0.5%, top 17.4% (4,582 of 26,318 cells; run 25: 11.9%) | `check_final.tcl`, runs 23 and 26 |
+| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top fails at 10.6% (5,296 buffers, 386.1 of 3,640 um2; run 25: 9.6%) (estimates) | `check_final.tcl`, runs 23 and 26 |
 | Partition DRC, LVS, routing, equivalence | clean | pass; no router marker (run 22: 3) | run 23 |
 | Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed | run 23, `3750a46` |
 | Static IR drop, partition, workload | 0.4% | VDD 0.388% (2.71 mV), VSS 0.342% (estimates) | run 23 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
-| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 252.3 ps at SS and 70.8 ps at FF (shift generator's falling-edge register latest), in shift shift_a 105.2, shift_b 66.1, shift_c 72.7 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 25 |
+| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 251.9 ps at SS and 83.0 ps at FF (shift generator's falling-edge register latest), in shift shift_a 100.8, shift_b 76.1, shift_c 76.3 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 26 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
-| Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72% at `u_pipe0`, VSS 1.82% at `u_pipe3` (run 25, `--only power,ir,levels` after the partition run on its GDS; run 24 the same); own shift run (run 24, not run again on run 25): VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates) | sign-off, run 25; `ir_shift.tcl`, run 24 |
-| Top setup and hold in the flow | | run 24: placed +0.3 ps; tree stage -83.0 ps; global route -203.4 ps, hold +5.0 ps at FF, no overflow; run 25's timing ECO on the routed top: from -232.2 ps (hold -24.5 ps) to -31.1 ps (hold -13.4 ps), worst of SS, FF and TT (estimates) | runs 24 (`9c65b64`) and 25 (`0e35b41`) |
-| Top clock balance, phases and partitions | | after the timing ECO's pads, taps and partition pins from 962.3 to 1,010.5 ps of mean late arrival at SS (median 970.6 ps; before: 867.7 to 1,010.5 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 25, `0e35b41` |
-| Top sign-off, every check | SIGNOFF PASS | not signed off: 26 checks pass (clocks, DRC, LVS, routing, equivalence, crossings, grid among them); slack and electrical are open; levels failed in the whole run, since no partition run had judged the partition GDS that the top's build wrote again, and passes with power and IR (VDD 1.72%, VSS 1.82%) in `--only power,ir,levels` after a partition run on that GDS | run 25, `0e35b41` |
+| Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72%, VSS 1.82% (run 26; run 25 the same); own shift run (run 24, not run again on runs 25 and 26, which keep its grid): VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates) | sign-off, run 26; `ir_shift.tcl`, run 24 |
+| Top setup and hold in the flow | | run 26: placed +0.3 ps; tree stage -69.9 ps; global route -395.2 ps, hold -70.3 ps at FF (run 24: -203.4 ps, +5.0 ps); timing ECO from -499.6 ps to -194.7 ps (hold -7.1 ps), worst of SS, FF and TT; the cell ECO then took 73 hold buffers out (estimates) | run 26, `ebd9dad` |
+| Top clock balance, phases and partitions | | after the timing ECO's pads, taps and partition pins from 959.1 to 1,009.4 ps of mean late arrival at SS (median 971.1 ps; before: 864.6 to 1,009.4 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 26, `ebd9dad` |
+| Top sign-off, every check | SIGNOFF PASS | not signed off: `SIGNOFF OPEN`, 27 checks pass (clocks, DRC, LVS, routing, equivalence, crossings, grid, power, IR, levels among them); slack (setup -46.7 ps at SS, hold -3.7 ps at FF) and electrical (7 slew pins) are open | run 26, `ebd9dad` |
 | Partition die | at most 25,862.4 um2 (goal from RTL freeze) | 25,862.35 um2 | run 13 |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
-| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 25 |
+| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 26 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists (473 s) | `sim_top_netlist.py`, run 25 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: func setup -54.9 ps at SS (76 endpoints, descriptor slice 5 into `u_pipe5`), func hold -30.7 ps at SS and -24.1 ps at FF (`u_pipe3/rsp_data` into `u_cmd_core`), shift and capture hold -11.0 ps at SS (one path into `pipe_en[0]`'s synchronizer); shift and capture setup met; spreads in the clock skew row (estimates) | `flat_timing.tcl`, run 25 |
-| Top routing, antenna | clean | 0 router violations; sign-off's routing check passes | run 25 |
-| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | 9.6%, 11.9%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 25 |
+| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists (397 s) | `sim_top_netlist.py`, run 26 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: func setup -67.5 ps at SS (209 endpoints, descriptor slice 5 into `u_pipe5`), func hold -31.4 ps at SS (175) and -20.1 ps at FF (245; partition `rsp_data` into `u_cmd_core`); shift and capture setup and hold met (run 25: hold -11.0 ps); spreads in the clock skew row (estimates) | `flat_timing.tcl`, run 26 |
+| Top routing, antenna | clean | 0 router violations after the cell ECO's route; sign-off's routing check passes | run 26 |
+| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | hold buffers fail at 10.6%; SLVT 17.4%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 26 |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3%; top 99.5% and 99.0% | `signoff run --only lock,design,bench,mutants,coverage` on the frozen RTL (CI dry run of `97e0d39`) |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100%; survivors analysed in the specification, section 14.3 | run 20 |
 
@@ -137,6 +134,20 @@ Closed:
   -29.1 ps to met, and the port register
   skew to 41.9 ps at SS, 38.2 ps at TT and 36.8 ps at FF (run 24: 71.4 ps
   at SS), so clocks passes.
+- The cell ECO stage of the top (`flow/brivel_gpe/cell_eco.tcl`, run
+  26), after the timing ECO: on its own extraction it takes hold buffers
+  out of descriptor paths that miss setup while hold keeps 15 ps, puts a
+  buffer halfway along long two-pin nets over 260 ps of slew, and adds
+  hold buffers at endpoints short of 5 ps in func and shift; then it
+  legalizes the new cells with the rest locked, and routes again. Run
+  26 closed with it the hold misses of run 25 on the scan inputs into the
+  partitions and on the shift path into `pipe_en[0]`'s synchronizer
+  (sign-off and flat timing), and the setup miss on
+  `u_desc_slice2.entry0_q[36]` (-202.0 ps before the stage, own
+  extraction).
+- The reset ports' bounds (run 26): their input delays count from the
+  clocks' edges at the ports, so each latency-free bound is the reset
+  wire's own delay; `rst_n` had missed by 23.0 ps at SS in run 25.
 - Run 21's top misses that run 24 closed: the phase A chain balance
   (`check_final.tcl`), the clock pin slew at the TAP's scan_mode register,
   the read pointer path into `u_pipe5` and the fabric chains' heads, and
@@ -145,7 +156,7 @@ Closed:
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
 - The top's clock-domain crossings, listed in `signoff/brivel_gpe.toml`
-  (crossings pass on runs 24 and 25).
+  (crossings pass on runs 24, 25 and 26).
 - RTL freeze (tag `rtl-freeze`) and the partition die goal.
 - Own scripts, each seen to fail on its bad inputs: `check_floorplan.tcl`
   and `check_final.tcl` (utilization, hold buffers, SLVT, chains,
@@ -161,31 +172,42 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Top (run 25), from sign-off and flat timing:
-  - Setup -38.5 ps at SS on 38 descriptor inputs (run 24: -227.8 ps on
-    613). The timing ECO made every cell on those paths SLVT; what is
-    left is the hold repairs' buffers on the input wires, which took far
-    more delay routed than the repair counted on placement estimates.
-    Taking some of them out needs a route ECO.
-  - Hold -7.8 ps at FF and -5.1 ps at TT on scan inputs into the
-    partitions (22 and 9 endpoints), whose cells are already RVT, and
-    -11.0 ps at SS on one shift and capture path into `pipe_en[0]`'s
-    synchronizer. Both need added delay, so new cells and a route ECO,
-    or a shift-mode step in the timing ECO.
-  - Slew over 0.32 ns on 74 pins at SS (run 24: 80), all at inputs of
-    wire buffers that the turn buffers at the channels' mouths drive over
-    about 150 um; larger turn buffers or a buffer on each wire need new
-    placement and routing.
-  - Through the hierarchy: func setup -54.9 ps at SS from descriptor
-    slice 5 into `u_pipe5`, whose tap the timing ECO gave 64 ps more
-    delay; func hold -30.7 ps at SS and -24.1 ps at FF from `u_pipe3`'s
-    `rsp_data` into `u_cmd_core`, which the partition's view does not
-    show; core_clk spreads 252.3 ps at SS (the shift generator's
-    registers latest), and shift_a 105.2 ps.
+- Top (run 26), from sign-off and the own checks:
+  - Setup -46.7 ps at SS in func and bist on 17 endpoints (run 25: -38.5
+    ps on 38): `pipe2_desc_valid` into `pipe2_desc_ready`, the core
+    reset into `u_pipe5/rst_n` (-45.5 ps) and `u_pipe0/rst_n` (-34.9 ps),
+    `pipe1_desc_ready` (-32.6 ps), and descriptor slice 5 into `u_pipe5`
+    (-18.6 ps). The cell ECO put a buffer halfway along the nets of the
+    first four, and each read worse after it than before (the stage's
+    own figures were -44.8, -29.1, -15.1 and -15.2 ps): that rule of the
+    stage is wrong as it stands. The rebuilt top's global route stage
+    ended at -395.2 ps (run 24: -203.4 ps), with up to twelve hold
+    buffers on a west descriptor input.
+  - Hold -3.7 ps at FF in func and bist on one endpoint,
+    `pipe2_desc_valid` into `u_desc_slice2.write_pointer_q`.
+  - Slew over 0.32 ns on 7 pins at SS (4 at TT, 3 at FF; run 25: 74),
+    worst `wire2916/A` 0.3824 ns, each at the far end of a turn buffer's
+    net of about 150 um down a channel. The cell ECO left those nets
+    alone because they read under its 260 ps target before its route,
+    and its detailed route, which routed every net again, made them
+    worse.
+  - Hold buffers 10.6% of cell area (`check_final.tcl`, limit 10%; run
+    25: 9.6%): the rebuilt top's global route stage took them from 8.1%
+    after the tree to 10.8%.
+  - Through the hierarchy (`flat_timing.tcl`): func setup -67.5 ps at SS
+    from descriptor slice 5 into `u_pipe5` (209 endpoints), func hold
+    -31.4 ps at SS and -20.1 ps at FF from the partitions' `rsp_data` into
+    `u_cmd_core`, which sign-off does not see through the partition's
+    view: in sta on run 25 the view's arc for `rsp_data[15]` gave 289 ps
+    from the clock pin at SS where the flat path took 252 ps. The views
+    are written under the partition's constraints, derates included, and
+    one table serves setup and hold; whether that is the whole cause was
+    not checked. core_clk spreads 251.9 ps at SS (the shift generator's
+    registers latest), and shift_a 100.8 ps.
   - The own shift IR run of the top reads VDD 3.06% and VSS 3.27% against
     2.0% on run 24, both at wire buffers in the channel between `u_pipe3`
-    and `u_pipe4`. It was not run again on run 25, whose grid and wires
-    are run 24's.
+    and `u_pipe4`. It was not run on run 26, whose grid is run 24's and
+    which has 283 cells more, most of them in the channels.
 
 ## Using the repository
 
@@ -217,7 +239,7 @@ Other targets:
 | `make views` | the partition's LEF and a Liberty view a corner |
 | `make check-final`, `make sim-netlist` | own checks of the final partition |
 | `make top-synth`, `make top-place` | the top's synthesis and placement |
-| `make top-cts`, `make top-final` | the top's clock trees, routing, route and timing ECOs, final database and GDS |
+| `make top-cts`, `make top-final` | the top's clock trees, routing, route, timing and cell ECOs, final database and GDS |
 | `make flat-timing`, `make ir-shift-top`, `make sim-netlist-top` | own checks of the final hierarchy (each with a `-bad` target) |
 | `make gds-merge-bad` | the top's GDS merge check on a partition GDS with one cell drawn twice |
 | `make signoff` | every level to GDS, `signoff run` on each and the own scripts |
