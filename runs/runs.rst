@@ -12,67 +12,67 @@ folder. WNS and TNS are setup at SS in func, and hold is at FF. The flow's
 own reports give these figures, so they are not sign-off figures, and all
 rest on the typical-only SRAM views.
 
-===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
-Run  Level       Stage reached              Commit   WNS (ps)    TNS (ps)   Hold     Overflow  DRC    Cell area
-                                                                            (ps)                       (um2)
-===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
-01   gpe_pipe    synthesis, S = 3, 4, 5     eebd636  n/a         n/a        n/a      n/a       n/a    1,134 at S=4
-02   gpe_pipe    placement, S = 4           b48aa71  +33.2       0          n/a      n/a       n/a    1,753
-02   gpe_pipe    clock tree, S = 4          b48aa71  -46.1       -3,476     -61      n/a       n/a    n/a
-03   gpe_pipe    placement, S = 5           6c7078c  +36.2       0          n/a      0         n/a    1,972
-04   gpe_pipe    global route, S = 5        6af776a  +0.3        0          +3.1     0         n/a    2,008
-04   gpe_pipe    detailed route, S = 5      cf6956b  n/a         n/a        n/a      0         0      n/a
-05   brivel_gpe  placement, S = 4 views     8832f9e  +3.4        0          n/a      n/a       n/a    n/a
-05   brivel_gpe  placement, S = 5 views     8832f9e  -164.9      -366       n/a      n/a       n/a    n/a
-06   gpe_pipe    clock tree, S = 5, chains  6995f57  -51.7       -51.7      -67.3    n/a       n/a    1,940
-07   gpe_pipe    global route, chains       f2ee966  +1.4        0          +11.6    0         n/a    2,159
-07   gpe_pipe    detailed route, chains     f2ee966  n/a         n/a        n/a      0         0      n/a
-08   brivel_gpe  placement, GRT views       01b93a4  -41.9       -100       n/a      n/a       n/a    n/a
-08   brivel_gpe  placement, final views     01b93a4  -75.3       -11,562    n/a      n/a       n/a    n/a
-08   brivel_gpe  clock tree, stopped        01b93a4  n/a         n/a        n/a      n/a       n/a    n/a
-09   gpe_pipe    sign-off, recorded         0b34f9d  +0.08 (SO)  0          -2.9 SO  0         0      2,165
-10   gpe_pipe    sign-off, recorded         ab9e4c3  +13.4 (SO)  0          +0.3 SO  0         1      2,183
-11   brivel_gpe  placement                  10ba66d  -55.5       -148       n/a      n/a       n/a    n/a
-11   brivel_gpe  clock tree                 10ba66d  -162.3      -43,242    +14.7    n/a       n/a    2,961
-11   brivel_gpe  global route, 3 rounds     2361b3e  -348.1      -192,141   +1.6     85,327    n/a    2,961
-12   gpe_pipe    sign-off, equiv failed     ab9e4c3  n/a         n/a        n/a      0         0      n/a
-13   gpe_pipe    sign-off, SIGNOFF PASS     742605e  +18.9 (SO)  0          +2.5 SO  0         0      2,173
-14   brivel_gpe  placement, run 13 views    e467b9d  -28.1       -59        n/a      n/a       n/a    n/a
-14   brivel_gpe  clock tree, run 13 views   e467b9d  -212.7      -21,104    +14.6    n/a       n/a    3,013
-15   brivel_gpe  placement, turn buffers    abdec62  -36.1       -3,120     n/a      n/a       n/a    n/a
-15   brivel_gpe  clock tree                 abdec62  -160.8      -36,027    +14.9    n/a       n/a    3,359
-15   brivel_gpe  global route, repaired     3c9eb75  -267.8      -12,872    +14.9    0         n/a    3,453
-16   brivel_gpe  placement, new views       f6874e0  -49.4       -6,115     n/a      n/a       n/a    n/a
-16   brivel_gpe  clock tree, shift balance  f6874e0  -238.2      -62,746    +14.8    n/a       n/a    3,383
-16   brivel_gpe  global route               f6874e0  -356.0      -55,662    +15.0    0         n/a    3,500
-16   brivel_gpe  detailed route, final      f6874e0  n/a         n/a        n/a      0         0      3,500
-17   gpe_pipe    sign-off, macros apart     c6c3c1a  -15.7 (SO)  -52.6      +0.56 SO 0         0      2,187
-18   brivel_gpe  placement, shift tap       c471528  -73.1       -11,265    n/a      n/a       n/a    n/a
-18   brivel_gpe  global route               c471528  -372.1      -96,394    +15.0    0         n/a    3,594
-18   brivel_gpe  sign-off, whole run        c471528  -270.8 (SO) n/a        -62.4 SO 0         274    3,594
-19   brivel_gpe  placement, two-entry slice e711f7d  -0.7        -0.7       n/a      n/a       n/a    n/a
-19   brivel_gpe  global route, stopped      e711f7d  n/a         n/a        n/a      60        n/a    n/a
-20   gpe_pipe    sign-off, BIST select      965efdb  +9.4 (SO)   0          -2.2 SO  0         5      2,129
-21   brivel_gpe  placement, scan enable     a0f7ad0  -18.7       -27.1      n/a      n/a       n/a    n/a
-21   brivel_gpe  global route               a0f7ad0  -378.5      -14,278    +10.0    0         n/a    3,774
-21   brivel_gpe  detailed route, final      a0f7ad0  n/a         n/a        n/a      0         0      3,774
-21   brivel_gpe  sign-off, ended early      e87253b  -212.1 (SO) n/a        -56.4 SO 0         0      3,774
-22   gpe_pipe    route ECO, sign-off        a5fed92  +9.4 (SO)   0          +1.3 SO  0         3 SO   2,129
-23   gpe_pipe    route blockage, PASS       3750a46  +9.4 (SO)   0          +1.6 SO  0         0 SO   2,129
-24   brivel_gpe  placement, slices in reach 9c65b64  +0.3        0          n/a      n/a       n/a    n/a
-24   brivel_gpe  clock tree                 9c65b64  -83.0       -596       n/a      n/a       n/a    n/a
-24   brivel_gpe  global route               9c65b64  -203.4      -8,392     +5.0     0         n/a    3,548
-24   brivel_gpe  detailed route, final      9c65b64  n/a         n/a        n/a      0         0      3,548
-24   brivel_gpe  sign-off, whole run        9c65b64  -227.8 (SO) n/a        -21.4 SO 0         0      3,548
-25   brivel_gpe  timing ECO, Vt swaps       0e35b41  -31.1       -98        n/a      n/a       0      3,548
-25   brivel_gpe  sign-off, whole run        0e35b41  -38.5 (SO)  -250 (SO)  -7.8 SO  n/a       0      3,548
-26   brivel_gpe  clock tree, reset SDC      86a190a  -69.9       -234       n/a      n/a       n/a    3,366
-26   brivel_gpe  global route               86a190a  -395.2      -30,245    -70.3    0         n/a    3,605
-26   brivel_gpe  detailed route             86a190a  n/a         n/a        n/a      0         0      3,605
-26   brivel_gpe  timing ECO, floors         6955913  -194.7      -1,962     n/a      n/a       0      3,605
-26   brivel_gpe  cell ECO, routed           ebd9dad  n/a         n/a        n/a      n/a       0      3,640
-26   brivel_gpe  sign-off, whole run        ebd9dad  -46.7 (SO)  -206 (SO)  -3.7 SO  n/a       0      3,640
-===  ==========  =========================  =======  ==========  =========  =======  ========  =====  ============
+===  ==========  ==========================  =======  ===========  =========  ========  ========  =====  ============
+Run  Level       Stage reached               Commit   WNS (ps)     TNS (ps)   Hold      Overflow  DRC    Cell area
+                                                                              (ps)                        (um2)
+===  ==========  ==========================  =======  ===========  =========  ========  ========  =====  ============
+01   gpe_pipe    synthesis, S = 3, 4, 5      eebd636  n/a          n/a        n/a       n/a       n/a    1,134 at S=4
+02   gpe_pipe    placement, S = 4            b48aa71  +33.2        0          n/a       n/a       n/a    1,753
+02   gpe_pipe    clock tree, S = 4           b48aa71  -46.1        -3,476     -61       n/a       n/a    n/a
+03   gpe_pipe    placement, S = 5            6c7078c  +36.2        0          n/a       0         n/a    1,972
+04   gpe_pipe    global route, S = 5         6af776a  +0.3         0          +3.1      0         n/a    2,008
+04   gpe_pipe    detailed route, S = 5       cf6956b  n/a          n/a        n/a       0         0      n/a
+05   brivel_gpe  placement, S = 4 views      8832f9e  +3.4         0          n/a       n/a       n/a    n/a
+05   brivel_gpe  placement, S = 5 views      8832f9e  -164.9       -366       n/a       n/a       n/a    n/a
+06   gpe_pipe    clock tree, S = 5, chains   6995f57  -51.7        -51.7      -67.3     n/a       n/a    1,940
+07   gpe_pipe    global route, chains        f2ee966  +1.4         0          +11.6     0         n/a    2,159
+07   gpe_pipe    detailed route, chains      f2ee966  n/a          n/a        n/a       0         0      n/a
+08   brivel_gpe  placement, GRT views        01b93a4  -41.9        -100       n/a       n/a       n/a    n/a
+08   brivel_gpe  placement, final views      01b93a4  -75.3        -11,562    n/a       n/a       n/a    n/a
+08   brivel_gpe  clock tree, stopped         01b93a4  n/a          n/a        n/a       n/a       n/a    n/a
+09   gpe_pipe    sign-off, recorded          0b34f9d  +0.08 (SO)   0          -2.9 SO   0         0      2,165
+10   gpe_pipe    sign-off, recorded          ab9e4c3  +13.4 (SO)   0          +0.3 SO   0         1      2,183
+11   brivel_gpe  placement                   10ba66d  -55.5        -148       n/a       n/a       n/a    n/a
+11   brivel_gpe  clock tree                  10ba66d  -162.3       -43,242    +14.7     n/a       n/a    2,961
+11   brivel_gpe  global route, 3 rounds      2361b3e  -348.1       -192,141   +1.6      85,327    n/a    2,961
+12   gpe_pipe    sign-off, equiv failed      ab9e4c3  n/a          n/a        n/a       0         0      n/a
+13   gpe_pipe    sign-off, SIGNOFF PASS      742605e  +18.9 (SO)   0          +2.5 SO   0         0      2,173
+14   brivel_gpe  placement, run 13 views     e467b9d  -28.1        -59        n/a       n/a       n/a    n/a
+14   brivel_gpe  clock tree, run 13 views    e467b9d  -212.7       -21,104    +14.6     n/a       n/a    3,013
+15   brivel_gpe  placement, turn buffers     abdec62  -36.1        -3,120     n/a       n/a       n/a    n/a
+15   brivel_gpe  clock tree                  abdec62  -160.8       -36,027    +14.9     n/a       n/a    3,359
+15   brivel_gpe  global route, repaired      3c9eb75  -267.8       -12,872    +14.9     0         n/a    3,453
+16   brivel_gpe  placement, new views        f6874e0  -49.4        -6,115     n/a       n/a       n/a    n/a
+16   brivel_gpe  clock tree, shift balance   f6874e0  -238.2       -62,746    +14.8     n/a       n/a    3,383
+16   brivel_gpe  global route                f6874e0  -356.0       -55,662    +15.0     0         n/a    3,500
+16   brivel_gpe  detailed route, final       f6874e0  n/a          n/a        n/a       0         0      3,500
+17   gpe_pipe    sign-off, macros apart      c6c3c1a  -15.7 (SO)   -52.6      +0.56 SO  0         0      2,187
+18   brivel_gpe  placement, shift tap        c471528  -73.1        -11,265    n/a       n/a       n/a    n/a
+18   brivel_gpe  global route                c471528  -372.1       -96,394    +15.0     0         n/a    3,594
+18   brivel_gpe  sign-off, whole run         c471528  -270.8 (SO)  n/a        -62.4 SO  0         274    3,594
+19   brivel_gpe  placement, two-entry slice  e711f7d  -0.7         -0.7       n/a       n/a       n/a    n/a
+19   brivel_gpe  global route, stopped       e711f7d  n/a          n/a        n/a       60        n/a    n/a
+20   gpe_pipe    sign-off, BIST select       965efdb  +9.4 (SO)    0          -2.2 SO   0         5      2,129
+21   brivel_gpe  placement, scan enable      a0f7ad0  -18.7        -27.1      n/a       n/a       n/a    n/a
+21   brivel_gpe  global route                a0f7ad0  -378.5       -14,278    +10.0     0         n/a    3,774
+21   brivel_gpe  detailed route, final       a0f7ad0  n/a          n/a        n/a       0         0      3,774
+21   brivel_gpe  sign-off, ended early       e87253b  -212.1 (SO)  n/a        -56.4 SO  0         0      3,774
+22   gpe_pipe    route ECO, sign-off         a5fed92  +9.4 (SO)    0          +1.3 SO   0         3 SO   2,129
+23   gpe_pipe    route blockage, PASS        3750a46  +9.4 (SO)    0          +1.6 SO   0         0 SO   2,129
+24   brivel_gpe  placement, slices in reach  9c65b64  +0.3         0          n/a       n/a       n/a    n/a
+24   brivel_gpe  clock tree                  9c65b64  -83.0        -596       n/a       n/a       n/a    n/a
+24   brivel_gpe  global route                9c65b64  -203.4       -8,392     +5.0      0         n/a    3,548
+24   brivel_gpe  detailed route, final       9c65b64  n/a          n/a        n/a       0         0      3,548
+24   brivel_gpe  sign-off, whole run         9c65b64  -227.8 (SO)  n/a        -21.4 SO  0         0      3,548
+25   brivel_gpe  timing ECO, Vt swaps        0e35b41  -31.1        -98        n/a       n/a       0      3,548
+25   brivel_gpe  sign-off, whole run         0e35b41  -38.5 (SO)   -250 (SO)  -7.8 SO   n/a       0      3,548
+26   brivel_gpe  clock tree, reset SDC       86a190a  -69.9        -234       n/a       n/a       n/a    3,366
+26   brivel_gpe  global route                86a190a  -395.2       -30,245    -70.3     0         n/a    3,605
+26   brivel_gpe  detailed route              86a190a  n/a          n/a        n/a       0         0      3,605
+26   brivel_gpe  timing ECO, floors          6955913  -194.7       -1,962     n/a       n/a       0      3,605
+26   brivel_gpe  cell ECO, routed            ebd9dad  n/a          n/a        n/a       n/a       0      3,640
+26   brivel_gpe  sign-off, whole run         ebd9dad  -46.7 (SO)   -206 (SO)  -3.7 SO   n/a       0      3,640
+===  ==========  ==========================  =======  ===========  =========  ========  ========  =====  ============
 
 Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21, 24, 25 and 26
 give sign-off's own figures (SO), with hold in capture mode in run 09. The
