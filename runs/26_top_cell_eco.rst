@@ -192,8 +192,11 @@ Left open
   routed delays are much larger.
 * Hold -3.7 ps at FF on one slice register.
 * Seven slew pins: the turn buffers' channel nets should all get the
-  halfway buffer, whatever their slew before the stage's route, since
-  that route routes every net again.
+  halfway buffer, whatever their slew before the stage's route. That
+  route seems to route every net again: its first pass took as long as a
+  whole route's (about 20 minutes at eight threads), and nets that the
+  stage did not touch read other slews after it. This was not checked
+  net by net.
 * Hold buffers over 10% after the rebuild, and flat timing's boundary
   paths, which the partition's views show 35 to 40 ps more favourably.
 * The shift IR drop in the channel between ``u_pipe3`` and ``u_pipe4``.

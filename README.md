@@ -189,8 +189,9 @@ Open:
     worst `wire2916/A` 0.3824 ns, each at the far end of a turn buffer's
     net of about 150 um down a channel. The cell ECO left those nets
     alone because they read under its 260 ps target before its route,
-    and its detailed route, which routed every net again, made them
-    worse.
+    and read worse after it. That detailed route seems to route every net
+    again: its first pass took as long as a whole route's, and nets that
+    the stage did not touch changed. This was not checked net by net.
   - Hold buffers 10.6% of cell area (`check_final.tcl`, limit 10%; run
     25: 9.6%): the rebuilt top's global route stage took them from 8.1%
     after the tree to 10.8%.
