@@ -194,7 +194,8 @@ Left open
 * Seven slew pins: the turn buffers' channel nets should all get the
   halfway buffer, whatever their slew before the stage's route. That
   route seems to route every net again: its first pass took as long as a
-  whole route's (about 20 minutes at eight threads), and nets that the
+  whole route's (16.5 minutes at eight threads, 7,193 violations after
+  it against the stage route's 5,288), and nets that the
   stage did not touch read other slews after it. This was not checked
   net by net.
 * Hold buffers over 10% after the rebuild, and flat timing's boundary
