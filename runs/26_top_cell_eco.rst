@@ -109,6 +109,10 @@ stage's own extraction of the timing ECO's database. On those nets the buffer's 
 more than the wire it splits saves. That rule of the stage is wrong as it
 stands.
 
+The placed picture ``runs/brivel_gpe_placed.png`` (``make top-image``,
+drawn by ``flow/brivel_gpe/image.py`` from the placement DEF) shows this
+run's placement; no picture of the routed top was drawn.
+
 Sign-off
 ========
 
