@@ -110,8 +110,10 @@ more than the wire it splits saves. That rule of the stage is wrong as it
 stands.
 
 The placed picture ``runs/brivel_gpe_placed.png`` (``make top-image``,
-drawn by ``flow/brivel_gpe/image.py`` from the placement DEF) shows this
-run's placement; no picture of the routed top was drawn.
+drawn by ``flow/brivel_gpe/image.py`` from the placement DEF), drawn again
+from this run's placement, came out byte for byte the file committed with
+run 24, so the committed picture stands for both. No picture of the
+routed top was drawn.
 
 Sign-off
 ========
