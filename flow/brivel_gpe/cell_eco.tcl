@@ -8,18 +8,24 @@
 #      buffers on a descriptor input, sized on its estimates, and routed
 #      they take more delay than the input's budget leaves. On each path
 #      that misses, hold buffers go, largest delay at SS first, while the
-#      worst hold path through each keeps eco_hold_floor_ps at SS, FF and
-#      TT;
+#      worst hold path through each buffer taken keeps eco_hold_floor_ps
+#      at SS, FF and TT. A register endpoint still short may take its
+#      clock later through one buffer;
 #   2. slew: a net from a turn buffer runs about 150 um on M3 down its
 #      channel, and its far pin read up to 0.41 ns at SS against 0.32 ns in
 #      run 25. Each two-pin net over eco_slew_min_um whose load reads over
-#      eco_slew_target_ps gets a buffer halfway along;
+#      eco_slew_target_ps, and each two-pin turn net over eco_turn_min_um,
+#      gets a buffer halfway along;
 #   3. hold: each endpoint short of eco_hold_target_ps at a corner gets
 #      buffers at its pin, as many as its shortfall needs at FF, if its
-#      setup slack keeps eco_setup_floor_ps after them at SS.
-# The new cells are legalized with every other cell locked, the nets whose
-# pins changed lose their wires, and global and detailed route connect them
-# again around the rest.
+#      setup slack keeps eco_setup_floor_ps after them at SS. The hold
+#      work reads the partitions' clock-to-output arcs as flat timing
+#      does (eco_view_early_derate).
+# The new cells are legalized with every other cell locked, and the nets
+# whose pins changed lose their wires. The global route is then whole, and
+# the detailed route takes up every net again: in run 26 its first pass
+# took as long as the route stage's, and untouched nets read other slews
+# after it.
 #
 # Sessions (ECO_STEP):
 #   extract  writes the routed database's parasitics and saves nothing
@@ -49,9 +55,11 @@ foreach {name value} {
   eco_hold_target_ps   5.0
   eco_slew_target_ps   260.0
   eco_slew_min_um      60.0
+  eco_turn_min_um      120.0
+  eco_view_early_derate 0.73
   eco_slew_buffer      BUFx6f_ASAP7_75t_L
   eco_skew_buffer      BUFx4_ASAP7_75t_L
-  eco_hold_buffer      BUFx2_ASAP7_75t_R
+  eco_hold_buffers     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 } {
   if {![info exists $name]} { set $name $value }
 }
@@ -254,6 +262,18 @@ if {$eco_step eq "func"} {
 }
 set_dont_use $dont_use_cells
 protect_fixed_cells
+
+# The partitions' timing views hold one table for each arc, from the
+# latest path: write_timing_model as installed writes no early table. Hold
+# at the top therefore reads their clock-to-output arcs long. On run 26
+# the views' early arcs were up to 1.27 times flat timing's at SS and 1.29
+# times at FF (each partition's desc_ready, from the driver of its clock
+# pin, the top's derate of 0.95 included). The ECO's hold work takes the
+# partitions' early cell delays at eco_view_early_derate in place of the
+# top's 0.95, so that it mends the paths that flat timing finds short.
+# Sign-off still reads the views as they are.
+set_timing_derate -early -cell_delay $eco_view_early_derate \
+  [get_cells -filter "ref_name == [lindex $hard_blocks 0]" *]
 slack_summary start
 
 # Every change is chosen before the first edit and applied afterwards;
@@ -307,12 +327,20 @@ proc master_delays {master} {
 
 # Each endpoint short of eco_hold_target_ps at some corner gets as many
 # buffers as cover the shortfall at FF's delay, if its setup slack keeps
-# eco_setup_floor_ps after them at SS's delay; returns the plan as
-# endpoint pin, count
+# eco_setup_floor_ps after them at SS's delay; failing that, as many as
+# bring it to 0 ps. The flavours of eco_hold_buffers are tried in their
+# order; a faster one fits an endpoint with little setup room (run 26's hold miss at FF,
+# u_desc_slice2.write_pointer_q, had 43.2 ps of setup here, and the first
+# flavour takes 40.9 ps at SS). Returns the plan as endpoint pin, master,
+# count.
 proc plan_hold {label} {
-  global eco_hold_buffer eco_hold_target_ps eco_setup_floor_ps
-  lassign [master_delays $eco_hold_buffer] fast slow
-  puts [format "eco %s hold: %s takes %.1f ps at FF and %.1f ps at SS" $label $eco_hold_buffer $fast $slow]
+  global eco_hold_buffers eco_hold_target_ps eco_setup_floor_ps
+  set flavours {}
+  foreach master $eco_hold_buffers {
+    lassign [master_delays $master] fast slow
+    puts [format "eco %s hold: %s takes %.1f ps at FF and %.1f ps at SS" $label $master $fast $slow]
+    lappend flavours [list $master $fast $slow]
+  }
   set plan {}
   set ends [lmap end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max [expr {$eco_hold_target_ps * 1e-12}]] {
@@ -322,28 +350,39 @@ proc plan_hold {label} {
     lassign $end pin_name hold
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} { set pin [get_ports $pin_name] }
-    set setup [get_property $pin slack_max]
-    set count [expr {int(ceil(($eco_hold_target_ps - $hold) / $fast))}]
     if {[get_property $pin is_port]} {
       puts [format "eco %s hold: %s %.1f ps, a port, left as it is" $label $pin_name $hold]
       continue
     }
-    if {$setup ne "INF" && $setup - $count * $slow < $eco_setup_floor_ps} {
-      puts [format "eco %s hold: %s %.1f ps, setup %.1f ps leaves no room for %d buffer(s), left as it is" \
-        $label $pin_name $hold $setup $count]
+    set setup [get_property $pin slack_max]
+    set chosen {}
+    foreach target [list $eco_hold_target_ps 0.0] {
+      foreach flavour $flavours {
+        lassign $flavour master fast slow
+        set count [expr {int(ceil(($target - $hold) / $fast))}]
+        if {$setup eq "INF" || $setup - $count * $slow >= $eco_setup_floor_ps} {
+          set chosen [list $master $count]
+          break
+        }
+      }
+      if {[llength $chosen]} break
+    }
+    if {![llength $chosen]} {
+      puts [format "eco %s hold: %s %.1f ps, setup %.1f ps leaves no room for any flavour, left as it is" \
+        $label $pin_name $hold $setup]
       continue
     }
-    puts [format "eco %s hold: %s %.1f ps, setup %s ps, %d buffer(s)" $label $pin_name $hold $setup $count]
-    lappend plan $pin_name $count
+    lassign $chosen master count
+    puts [format "eco %s hold: %s %.1f ps, setup %s ps, %d %s" $label $pin_name $hold $setup $count $master]
+    lappend plan $pin_name $master $count
   }
   return $plan
 }
 
 proc apply_hold {label plan} {
-  global eco_hold_buffer
-  set master [lindex [get_lib_cells */$eco_hold_buffer] 0]
   set added 0
-  foreach {pin_name count} $plan {
+  foreach {pin_name master_name count} $plan {
+    set master [lindex [get_lib_cells */$master_name] 0]
     for {set i 0} {$i < $count} {incr i} {
       set iterm [db_iterm [get_pins $pin_name]]
       set net [$iterm getNet]
@@ -354,11 +393,10 @@ proc apply_hold {label plan} {
       mark_net [$net getName]
       insert_buffer -load_pins [list [get_pins $pin_name]] -buffer_cell $master \
         -location [iterm_xy $iterm] -buffer_name $name -net_name ${name}_net
-      mark_net ${name}_net
       incr added
     }
   }
-  puts "eco $label hold: $added buffer(s) at [expr {[llength $plan] / 2}] endpoint(s)"
+  puts "eco $label hold: $added buffer(s) at [expr {[llength $plan] / 3}] endpoint(s)"
 }
 
 if {$eco_step eq "shift"} {
@@ -407,7 +445,6 @@ foreach end $ends {
     dict set short_ends $end_name $deficit
     continue
   }
-  set room [dict create ss Inf ff Inf tt Inf]
   set gains {}
   set gained 0.0
   foreach name $names {
@@ -418,27 +455,37 @@ foreach end $ends {
     set setup [buffer_delay $name max ss]
     if {$setup eq ""} continue
     set costs [dict create]
+    set rooms [dict create]
     set usable 1
     foreach corner {ss ff tt} {
       set hold [buffer_delay $name min $corner]
       if {$hold eq ""} { set usable 0; break }
       lassign $hold delay slack
       dict set costs $corner $delay
-      dict set room $corner [expr {min([dict get $room $corner], $slack - $eco_hold_floor_ps)}]
+      dict set rooms $corner [expr {$slack - $eco_hold_floor_ps}]
     }
-    if {$usable} { lappend gains [list $name [lindex $setup 0] $costs] }
+    if {$usable} { lappend gains [list $name [lindex $setup 0] $costs $rooms] }
   }
+  # The room is the least hold slack, less the floor, of the buffers taken
+  # so far and the one weighed, as if every buffer taken lay on each one's
+  # worst hold path. A buffer that is not taken sets no bound: on run 26,
+  # two shared buffers next to the input, short of hold at FF on a side
+  # branch, kept every buffer of pipe2_desc_ready's path in place, though
+  # three of them had 43 to 47 ps of hold at FF.
   set spent [dict create ss 0.0 ff 0.0 tt 0.0]
+  set room  [dict create ss Inf ff Inf tt Inf]
   foreach entry [lsort -real -decreasing -index 1 $gains] {
     if {$gained >= $deficit} break
-    lassign $entry name gain costs
+    lassign $entry name gain costs rooms
     set fits 1
     foreach corner {ss ff tt} {
-      if {[dict get $spent $corner] + [dict get $costs $corner] > [dict get $room $corner]} { set fits 0 }
+      set bound [expr {min([dict get $room $corner], [dict get $rooms $corner])}]
+      if {[dict get $spent $corner] + [dict get $costs $corner] > $bound} { set fits 0 }
     }
     if {!$fits} continue
     foreach corner {ss ff tt} {
       dict set spent $corner [expr {[dict get $spent $corner] + [dict get $costs $corner]}]
+      dict set room $corner [expr {min([dict get $room $corner], [dict get $rooms $corner])}]
     }
     dict set removed $name $gain
     set gained [expr {$gained + $gain}]
@@ -455,70 +502,80 @@ foreach end $ends {
 # ----------------------------------------------------------------------------
 
 # Two-pin nets whose load pin reads over eco_slew_target_ps, below the
-# limit of 320 ps for the difference between this extraction and sign-off's
+# limit of 320 ps for the difference between this extraction and sign-off's.
+# A two-pin net from a turn buffer (turns.tcl) over eco_turn_min_um gets
+# its buffer whatever its slew: in run 26 seven of them read 172 to 259 ps
+# here and 323 to 382 ps at sign-off, once this stage's route had taken
+# them again; every pin over the limit there was one of them.
 set slew_nets {}
+set turn_count 0
 foreach net [get_nets -hierarchical *] {
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] != 1 || [llength $drivers] != 1} continue
   set slew [get_property $loads slew_max]
-  if {$slew eq "" || $slew < $eco_slew_target_ps} continue
+  if {$slew eq ""} continue
+  set turn [string match turn_* [get_full_name [get_cells -of_objects $drivers]]]
+  if {!$turn && $slew < $eco_slew_target_ps} continue
   set net_name [get_full_name $net]
   set db_net [sta::sta_to_db_net $net]
   if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} continue
   lassign [iterm_xy [db_iterm $drivers]] dx dy
   lassign [iterm_xy [db_iterm $loads]] lx ly
   set length [expr {abs($dx - $lx) + abs($dy - $ly)}]
-  if {$length < $eco_slew_min_um} continue
+  if {$slew < $eco_slew_target_ps} {
+    if {$length < $eco_turn_min_um} continue
+    incr turn_count
+  } elseif {$length < $eco_slew_min_um} {
+    continue
+  }
   lappend slew_nets [list $net_name [$db_net getName] [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}] $slew $length]
 }
 
 # ----------------------------------------------------------------------------
-# 2b. Setup left over: the endpoint's last wire, or its clock
+# 2b. Setup left over: the endpoint's clock
 # ----------------------------------------------------------------------------
 
-# An endpoint still short after the hold buffers gets a buffer halfway
-# along its own net, if that net has two pins and is long: on run 25 a
-# partition's reset pin read 113 ps of slew from 100 um of wire, and the
-# partition's setup time on it follows that slew. Otherwise a register
-# endpoint may take its clock later through one buffer at its clock pin,
-# if the hold slack at its inputs and the setup slack of the paths that
-# it launches keep their floors after that buffer's delay.
-set slew_names [lmap entry $slew_nets {lindex $entry 0}]
+# A register endpoint still short after the hold buffers may take its
+# clock later through one buffer at its clock pin, if the hold slack at
+# its inputs and the setup slack of the paths that it launches keep their
+# floors after that buffer's delay. (Run 26 also put a buffer halfway
+# along such an endpoint's own long net; each of the four endpoints so
+# treated read 1.9 to 19.8 ps worse at sign-off than in this stage before
+# the edit, so that rule is gone.)
 lassign [master_delays $eco_skew_buffer] skew_fast skew_slow
 puts [format "eco setup: %s takes %.1f ps at FF and %.1f ps at SS" $eco_skew_buffer $skew_fast $skew_slow]
 set skew_pins {}
+
+# The register that launches the worst setup path to a pin, if the path
+# starts at a register's clock pin; read before any other path query
+proc launch_register {pin} {
+  set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return "" }
+  set start [get_property [lindex $ends 0] startpoint]
+  if {$start eq "" || [$start is_top_level_port]} { return "" }
+  set cell [get_cells -of_objects $start]
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} { return "" }
+  return [get_full_name $cell]
+}
+set early_launches [dict create]
 dict for {end_name remaining} $short_ends {
   set pin [get_pins -quiet $end_name]
   if {$pin eq ""} {
     puts [format "eco setup: %s short by %.1f ps, a port, left as it is" $end_name $remaining]
     continue
   }
-  set net [get_nets -of_objects $pin]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set db_net [sta::sta_to_db_net $net]
-  if {[llength $loads] == 1 && [llength $drivers] == 1 && $db_net ne "NULL" &&
-      ![$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL"} {
-    lassign [iterm_xy [db_iterm $drivers]] dx dy
-    lassign [iterm_xy [db_iterm $loads]] lx ly
-    set length [expr {abs($dx - $lx) + abs($dy - $ly)}]
-    set net_name [get_full_name $net]
-    if {$length >= $eco_slew_min_um} {
-      if {$net_name ni $slew_names} {
-        lappend slew_nets [list $net_name [$db_net getName] [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}] \
-          [get_property $loads slew_max] $length]
-        lappend slew_names $net_name
-      }
-      puts [format "eco setup: %s short by %.1f ps, a buffer halfway along its %.0f um net" $end_name $remaining $length]
-      continue
-    }
-  }
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   set clock [get_pins -quiet [get_full_name $cell]/CLK]
   if {![regexp {^(SDF|DFF)} $master] || $clock eq ""} {
-    puts [format "eco setup: %s short by %.1f ps, left as it is" $end_name $remaining]
+    set launch [launch_register $pin]
+    if {$launch eq ""} {
+      puts [format "eco setup: %s short by %.1f ps, left as it is" $end_name $remaining]
+    } else {
+      puts [format "eco setup: %s short by %.1f ps, launched by %s" $end_name $remaining $launch]
+      dict set early_launches $launch 1
+    }
     continue
   }
   set clock_net [sta::sta_to_db_net [get_nets -of_objects $clock]]
@@ -544,6 +601,71 @@ dict for {end_name remaining} $short_ends {
   lappend skew_pins [get_full_name $clock]
 }
 
+# An endpoint that is no register (a partition pin) may gain from an
+# earlier launch instead: the register that launches its worst path takes
+# its clock from the input of its leaf clock buffer, one level up the
+# tree, if the setup slack at its inputs keeps eco_setup_floor_ps after
+# that buffer's delay at SS and the hold slack of the paths that it
+# launches keeps eco_hold_target_ps after its delay at FF; the hold step
+# below then mends any endpoint that this leaves short. At run 26's
+# sign-off the core reset synchronizer, whose leaf added 51.8 ps at SS,
+# launched the two worst reset paths into partitions (-45.5 and -34.9 ps),
+# while the paths that it launched had 54.2 ps of hold at FF.
+set early_pins {}
+foreach register [dict keys $early_launches] {
+  set clock [get_pins -quiet $register/CLK]
+  set leaf ""
+  if {$clock ne ""} {
+    set leaf_net [[db_iterm $clock] getNet]
+    set driver [expr {$leaf_net eq "NULL" ? "NULL" : [$leaf_net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      set leaf [[$driver getInst] getName]
+    }
+  }
+  if {$leaf eq ""} {
+    puts "eco setup: $register has no leaf clock buffer, left as it is"
+    continue
+  }
+  # A clock buffer is on no data path, so its delay comes from the clock
+  # arrivals at its pins: the latest over the corners (SS) for the gain,
+  # the earliest (FF) for the cost
+  set in_pin  [get_pins $leaf/A]
+  set out_pin [get_pins $leaf/Y]
+  set arrivals {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    foreach pin [list $in_pin $out_pin] {
+      lappend arrivals [get_property $pin $property]
+    }
+  }
+  if {[lsearch -not -regexp $arrivals {^-?[0-9.]+(e-?[0-9]+)?$}] >= 0} {
+    puts "eco setup: $register, its leaf $leaf has no clock arrival ($arrivals), left as it is"
+    continue
+  }
+  lassign $arrivals max_in max_out min_in min_out
+  set gain [expr {$max_out - $max_in}]
+  set cost [expr {$min_out - $min_in}]
+  set cell [get_cells $register]
+  set input_room Inf
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $input] eq [get_full_name $clock]} continue
+    set slack [get_property $input slack_max]
+    if {[string is double -strict $slack]} { set input_room [expr {min($input_room, $slack)}] }
+  }
+  set hold_room Inf
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $output slack_min]
+    if {[string is double -strict $slack]} { set hold_room [expr {min($hold_room, $slack)}] }
+  }
+  if {$input_room - $gain < $eco_setup_floor_ps || $hold_room - $cost < $eco_hold_target_ps} {
+    puts [format "eco setup: %s, no room for an earlier clock by %s (%.1f ps at SS, %.1f ps at FF; setup %s ps, hold %s ps)" \
+      $register $leaf $gain $cost $input_room $hold_room]
+    continue
+  }
+  puts [format "eco setup: %s clocked earlier, ahead of %s (%.1f ps at SS, %.1f ps at FF; setup %.1f ps, hold %.1f ps)" \
+    $register $leaf $gain $cost $input_room $hold_room]
+  lappend early_pins [list [get_full_name $clock] $leaf]
+}
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -561,10 +683,9 @@ foreach entry $slew_nets {
   mark_net $db_name
   insert_buffer -net [get_nets $net_name] -buffer_cell $slew_buffer -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
-  mark_net ${name}_net
   puts [format "eco slew: %s on %s, %.1f ps over %.0f um" $name $net_name $slew $length]
 }
-puts "eco slew: [llength $slew_nets] buffer(s)"
+puts "eco slew: [llength $slew_nets] buffer(s), $turn_count of them on turn nets under the slew target"
 
 set skew_buffer [lindex [get_lib_cells */$eco_skew_buffer] 0]
 foreach pin_name [lsort -unique $skew_pins] {
@@ -573,10 +694,22 @@ foreach pin_name [lsort -unique $skew_pins] {
   mark_net [[$iterm getNet] getName]
   insert_buffer -load_pins [list [get_pins $pin_name]] -buffer_cell $skew_buffer \
     -location [iterm_xy $iterm] -buffer_name $name -net_name ${name}_net
-  mark_net ${name}_net
   puts "eco setup: $name at $pin_name"
 }
 puts "eco setup: [llength [lsort -unique $skew_pins]] clock pin buffer(s)"
+
+foreach entry $early_pins {
+  lassign $entry pin_name leaf
+  set iterm [db_iterm [get_pins $pin_name]]
+  set old_net [$iterm getNet]
+  set new_net [[[$block findInst $leaf] findITerm A] getNet]
+  mark_net [$old_net getName]
+  mark_net [$new_net getName]
+  $iterm disconnect
+  $iterm connect $new_net
+  puts "eco setup: $pin_name moved from [$old_net getName] to [$new_net getName]"
+}
+puts "eco setup: [llength $early_pins] register(s) clocked earlier"
 
 # ----------------------------------------------------------------------------
 # 3. Hold
@@ -589,7 +722,10 @@ apply_hold func [plan_hold func]
 
 write_changed_nets
 puts "eco func: [dict size $changed_nets] net(s) to route again"
-slack_summary end
+# The new nets have no extracted wire yet, so that these figures read far
+# worse than the database does (-1,477.6 ps in run 26's session, where the
+# saved database read -18.2 ps once extracted again)
+slack_summary "end, unextracted"
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 save_top_stage 5_5_cell_eco_func
