@@ -3,9 +3,9 @@
    05_top_placement.rst : constraints, floorplan and placement of the top
    ==========================================================================
 
-=========================================
+==========================================
 Run 05: brivel_gpe floorplan and placement
-=========================================
+==========================================
 
 Synthesis first turned each clock mux into AND-OR gates with generated
 names, merged ``shift_a_q`` with its tester copy and left ``scan_mode`` only

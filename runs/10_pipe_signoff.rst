@@ -3,9 +3,9 @@
    10_pipe_signoff.rst : partition with scan enable repair and denser straps
    ==========================================================================
 
-===================================================
+====================================================
 Run 10: gpe_pipe with scan_en repair, whole sign-off
-===================================================
+====================================================
 
 The partition rebuilt from synthesis with ``make final publish views
 THREADS=10`` and signed off with ``signoff run signoff/gpe_pipe.toml -j 6

@@ -3,9 +3,9 @@
    11_top_tree_and_route.rst : top clock trees, global and detailed route
    ==========================================================================
 
-==============================================
+===============================================
 Run 11: brivel_gpe clock trees and global route
-==============================================
+===============================================
 
 The top rebuilt from synthesis with ``make top-cts THREADS=8`` on the
 partition views of run 10, then global and detailed routing by the same

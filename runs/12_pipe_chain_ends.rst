@@ -3,9 +3,9 @@
    12_pipe_chain_ends.rst : partition with chain ends moved, stopped
    ==========================================================================
 
-=================================================
+==================================================
 Run 12: gpe_pipe chain ends and SRAM clock buffers
-=================================================
+==================================================
 
 The partition of ``ab9e4c3`` rebuilt from its clock tree with ``make final
 publish views THREADS=7`` and signed off with ``signoff run

@@ -3,9 +3,9 @@
    17_pipe_macro_gaps.rst : partition rebuilt with its macros apart
    ==========================================================================
 
-=========================================
+============================================
 Run 17: gpe_pipe with no two macros touching
-=========================================
+============================================
 
 The partition of ``c6c3c1a`` built from synthesis with ``make final
 publish views build/gpe_pipe/synth/gpe_pipe.v THREADS=9`` and judged with

@@ -3,9 +3,9 @@
    19_top_two_entry_slice.rst : top rebuilt on the two-entry slice, stopped
    ==========================================================================
 
-====================================================
+=====================================================
 Run 19: brivel_gpe on the two-entry slice, not routed
-====================================================
+=====================================================
 
 The top of ``e711f7d`` built with ``make top-final THREADS=12`` on run
 17's partition, to see what the two-entry register slice (``6465f1e``)

@@ -3,9 +3,9 @@
    23_pipe_route_blockage.rst : partition signed off after a route blockage
    ==========================================================================
 
-=====================================================
+======================================================
 Run 23: gpe_pipe signed off with an ECO route blockage
-=====================================================
+======================================================
 
 Run 20's routed partition went through the route ECO stage of ``3750a46``
 once more, now with an M3 route blockage. The stage ran at THREADS=6 and
