@@ -72,15 +72,17 @@ Run  Level       Stage reached               Commit   WNS (ps)     TNS (ps)   Ho
 26   brivel_gpe  timing ECO, floors          6955913  -194.7       -1,962     n/a       n/a       0      3,605
 26   brivel_gpe  cell ECO, routed            ebd9dad  n/a          n/a        n/a       n/a       0      3,640
 26   brivel_gpe  sign-off, whole run         ebd9dad  -46.7 (SO)   -206 (SO)  -3.7 SO   n/a       0      3,640
+27   brivel_gpe  cell ECO rules, routed      81068e4  n/a          n/a        n/a       n/a       0      3,731
+27   brivel_gpe  sign-off, whole run         81068e4  -28.3 (SO)   -158 (SO)  -3.3 SO   n/a       0      3,731
 ===  ==========  ==========================  =======  ===========  =========  ========  ========  =====  ============
 
-Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21, 24, 25 and 26
-give sign-off's own figures (SO), with hold in capture mode in run 09. The
+Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21, 24, 25, 26 and
+27 give sign-off's own figures (SO), with hold in capture mode in run 09. The
 first row of run 25 and the timing ECO row of run 26 give the timing ECO
 stage's own figures, the worst of SS, FF and TT; their hold there is
 -13.4 ps and -7.1 ps. Run 26's clock tree and global route rows give the
 tree stage's and the global route stage's reports; its cell area after
-the cell ECO is ``check_final.tcl``'s. Run 10's flow
+the cell ECO is ``check_final.tcl``'s, as is run 27's. Run 10's flow
 differs from ``ab9e4c3`` in the chain-end choice and the SRAM clock
 buffers' place, which came after it. The other DRC figures are the
 router's own violation counts. Run 10's one marker is sign-off's routing
