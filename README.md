@@ -22,23 +22,28 @@ run 23 (commit `3750a46`) gives `SIGNOFF PASS gpe_pipe` with 28 checks
 passed: setup +9.4 ps at SS, hold +1.6 ps at FF, slew, clocks, DRC, LVS,
 routing and IR drop (VDD 0.388%, VSS 0.342%) pass, and so do the own
 checks on its final netlist. The top of run 26 was built again from its
-floorplan on that partition (flow of `ebd9dad`), with reset constraints
-that count from the clocks' edges at the ports, the timing ECO's 15 ps
-floors in force, and the new cell ECO stage, which takes hold buffers out
-of descriptor paths, buffers long nets and adds hold buffers on the
-routed top. Its whole sign-off run (`--record`) reads `SIGNOFF OPEN
-brivel_gpe` with 27 checks passed: every miss stands in `signoff/pending`.
-DRC, LVS, routing, equivalence, crossings, clocks (port register skew
-41.7 ps), the grid, power (576.6 mW), IR drop (VDD 1.72%, VSS 1.82%),
-levels and goals pass. Slack and electrical stay open: setup -46.7 ps at
-SS on 17 endpoints (run 25: -38.5 ps on 38), hold -3.7 ps at FF on one
-slice register (run 25: -7.8 ps on 22, and -11.0 ps in shift, now met),
-and 7 pins over the 0.32 ns slew limit at SS (run 25: 74). The own
-checks on run 26 fail on hold buffers (10.6% of cell area, limit 10%)
-and flat timing, and the top's shift IR drop was not run again (3.06%
-and 3.27% on run 24's grid, which run 26 keeps). `signoff/pending` lists
-every open item with its figure, and `runs/23_pipe_route_blockage.rst` and
-`runs/26_top_cell_eco.rst` give the runs.
+floorplan on that partition (flow of `ebd9dad`). Run 27 ran its cell ECO
+stage again with mended rules (`81068e4`): hold buffers leave a failing
+path one by one, every long turn net gets a halfway buffer, three
+registers that launch partition-pin misses take their clock one tree
+level earlier, and the hold work reads the partitions' clock-to-output
+arcs as flat timing does. Its whole sign-off run (`--record`) reads
+`SIGNOFF FAIL brivel_gpe` with 27 checks passed. DRC, LVS, routing,
+equivalence, crossings, clocks (port register skew 48.6 ps, limit 50),
+the grid, power (576.6 mW), IR drop (VDD 1.72%, VSS 1.82%), levels and
+goals pass. Electrical failed only on run 26's pending row, since every
+slew and load item now passes (run 26: 7 slew pins); the row is gone,
+and `--only electrical` in its own folder then passes, 25 of 25 items.
+Slack stays open:
+setup -28.3 ps at SS on 20 endpoints in the verdict and descriptor
+slices (run 26: -46.7 ps on 17; every one of run 26's misses is met),
+and hold -3.3 ps at FF on one slice register (run 26: -3.7 ps). The own
+checks on run 27 fail on hold buffers (11.0% of cell area, limit 10%)
+and flat timing, whose misses without the top's port paths are within
+6 ps; the top's shift IR drop was not run again (3.06% and 3.27% on
+run 24's grid, which run 27 keeps). `signoff/pending` lists every open
+item with its figure, and `runs/23_pipe_route_blockage.rst` and
+`runs/27_top_cell_eco_rules.rst` give the runs.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -71,26 +76,26 @@ power of the specification, are estimates.
 | Partition hold, sign-off | not negative | +1.6 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 23 |
 | Partition port register skew | within 50 ps of the mean | 31.3 ps at SS | run 23 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.5%, top 17.4% (4,582 of 26,318 cells; run 25: 11.9%) | `check_final.tcl`, runs 23 and 26 |
-| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top fails at 10.6% (5,296 buffers, 386.1 of 3,640 um2; run 25: 9.6%) (estimates) | `check_final.tcl`, runs 23 and 26 |
+| SLVT share | at most 32% of cells | partition 0.5%, top 16.9% (4,579 of 27,116 cells; run 26: 17.4%) | `check_final.tcl`, runs 23 and 27 |
+| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top fails at 11.0% (5,642 buffers, 411.3 of 3,731 um2; run 26: 10.6%) (estimates) | `check_final.tcl`, runs 23 and 27 |
 | Partition DRC, LVS, routing, equivalence | clean | pass; no router marker (run 22: 3) | run 23 |
 | Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed | run 23, `3750a46` |
 | Static IR drop, partition, workload | 0.4% | VDD 0.388% (2.71 mV), VSS 0.342% (estimates) | run 23 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
-| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 251.9 ps at SS and 83.0 ps at FF (shift generator's falling-edge register latest), in shift shift_a 100.8, shift_b 76.1, shift_c 76.3 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 26 |
+| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 251.9 ps at SS and 93.3 ps at FF (shift generator's falling-edge register latest), in shift shift_a 100.6, shift_b 76.1, shift_c 76.4 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 27 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
-| Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72%, VSS 1.82% (run 26; run 25 the same); own shift run (run 24, not run again on runs 25 and 26, which keep its grid): VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates) | sign-off, run 26; `ir_shift.tcl`, run 24 |
-| Top setup and hold in the flow | | run 26: placed +0.3 ps; tree stage -69.9 ps; global route -395.2 ps, hold -70.3 ps at FF (run 24: -203.4 ps, +5.0 ps); timing ECO from -499.6 ps to -194.7 ps (hold -7.1 ps), worst of SS, FF and TT; the cell ECO then took 73 hold buffers out (estimates) | run 26, `ebd9dad` |
+| Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72%, VSS 1.82% (run 27; runs 25 and 26 the same); own shift run (run 24, not run again on runs 25 to 27, which keep its grid): VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates) | sign-off, run 27; `ir_shift.tcl`, run 24 |
+| Top setup and hold in the flow | | run 26: placed +0.3 ps; tree stage -69.9 ps; global route -395.2 ps, hold -70.3 ps at FF (run 24: -203.4 ps, +5.0 ps); timing ECO from -499.6 ps to -194.7 ps (hold -7.1 ps), worst of SS, FF and TT; the cell ECO then took 73 hold buffers out; run 27's cell ECO on the same database took 77 out and added 719 slew and 361 hold buffers (estimates) | runs 26 and 27, `ebd9dad`, `81068e4` |
 | Top clock balance, phases and partitions | | after the timing ECO's pads, taps and partition pins from 959.1 to 1,009.4 ps of mean late arrival at SS (median 971.1 ps; before: 864.6 to 1,009.4 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 26, `ebd9dad` |
-| Top sign-off, every check | SIGNOFF PASS | not signed off: `SIGNOFF OPEN`, 27 checks pass (clocks, DRC, LVS, routing, equivalence, crossings, grid, power, IR, levels among them); slack (setup -46.7 ps at SS, hold -3.7 ps at FF) and electrical (7 slew pins) are open | run 26, `ebd9dad` |
+| Top sign-off, every check | SIGNOFF PASS | not signed off: `SIGNOFF FAIL`, 27 checks pass (clocks, DRC, LVS, routing, equivalence, crossings, grid, power, IR, levels among them); electrical failed only on run 26's stale pending row, now removed; slack (setup -28.3 ps at SS on 20 endpoints, hold -3.3 ps at FF on 1) is open | run 27, `81068e4` |
 | Partition die | at most 25,862.4 um2 (goal from RTL freeze) | 25,862.35 um2 | run 13 |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
-| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 26 |
+| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 27 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists (397 s) | `sim_top_netlist.py`, run 26 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: func setup -67.5 ps at SS (209 endpoints, descriptor slice 5 into `u_pipe5`), func hold -31.4 ps at SS (175) and -20.1 ps at FF (245; partition `rsp_data` into `u_cmd_core`); shift and capture setup and hold met (run 25: hold -11.0 ps); spreads in the clock skew row (estimates) | `flat_timing.tcl`, run 26 |
-| Top routing, antenna | clean | 0 router violations after the cell ECO's route; sign-off's routing check passes | run 26 |
-| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | hold buffers fail at 10.6%; SLVT 17.4%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 26 |
+| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists (589 s) | `sim_top_netlist.py`, run 27 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: func setup -9.2 ps at SS (2 endpoints, into `scan_out[198]`), func hold -22.3 ps at SS (53, from `scan_in[123]`) and -18.3 ps at FF (104, from `pipe1_desc_data[101]`), all at top ports (run 26: setup -67.5 ps, hold -31.4 ps at SS); without the port paths, setup -4.7 ps and hold -5.8 ps at SS, met at FF (a probe, not the script); shift and capture setup and hold met; spreads in the clock skew row (estimates) | `flat_timing.tcl`, run 27 |
+| Top routing, antenna | clean | 0 router violations after the cell ECO's route; sign-off's routing check passes | run 27 |
+| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | hold buffers fail at 11.0%; SLVT 16.9%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 27 |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3%; top 99.5% and 99.0% | `signoff run --only lock,design,bench,mutants,coverage` on the frozen RTL (CI dry run of `97e0d39`) |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100%; survivors analysed in the specification, section 14.3 | run 20 |
 
@@ -145,6 +150,16 @@ Closed:
   (sign-off and flat timing), and the setup miss on
   `u_desc_slice2.entry0_q[36]` (-202.0 ps before the stage, own
   extraction).
+- The cell ECO's mended rules (run 27): hold buffers leave a failing
+  path one by one, each bounded by its own hold room and that of the
+  buffers already taken; every two-pin turn net over 120 um gets a
+  halfway buffer; a register that launches a partition-pin miss may take
+  its clock from its leaf buffer's input; hold buffers come in three
+  flavours. Run 27 closed with them run 26's seven slew pins, the reset
+  paths into `u_pipe5` and `u_pipe0` (now +26.6 and +41.1 ps at SS),
+  `pipe2_desc_ready` and `pipe1_desc_ready` (+8.8 and +3.1 ps), the
+  descriptor pins of `u_pipe5` and `u_pipe4`, and the hold miss on
+  `u_desc_slice2.write_pointer_q` (+6.1 ps at FF), all at sign-off.
 - The reset ports' bounds (run 26): their input delays count from the
   clocks' edges at the ports, so each latency-free bound is the reset
   wire's own delay; `rst_n` had missed by 23.0 ps at SS in run 25.
@@ -156,7 +171,7 @@ Closed:
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
 - The top's clock-domain crossings, listed in `signoff/brivel_gpe.toml`
-  (crossings pass on runs 24, 25 and 26).
+  (crossings pass on runs 24 to 27).
 - RTL freeze (tag `rtl-freeze`) and the partition die goal.
 - Own scripts, each seen to fail on its bad inputs: `check_floorplan.tcl`
   and `check_final.tcl` (utilization, hold buffers, SLVT, chains,
@@ -172,43 +187,54 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Top (run 26), from sign-off and the own checks:
-  - Setup -46.7 ps at SS in func and bist on 17 endpoints (run 25: -38.5
-    ps on 38): `pipe2_desc_valid` into `pipe2_desc_ready`, the core
-    reset into `u_pipe5/rst_n` (-45.5 ps) and `u_pipe0/rst_n` (-34.9 ps),
-    `pipe1_desc_ready` (-32.6 ps), and descriptor slice 5 into `u_pipe5`
-    (-18.6 ps). The cell ECO put a buffer halfway along the nets of the
-    first four, and each read worse after it than before (the stage's
-    own figures were -44.8, -29.1, -15.1 and -15.2 ps): that rule of the
-    stage is wrong as it stands. The rebuilt top's global route stage
-    ended at -395.2 ps (run 24: -203.4 ps), with up to twelve hold
-    buffers on a west descriptor input.
-  - Hold -3.7 ps at FF in func and bist on one endpoint,
-    `pipe2_desc_valid` into `u_desc_slice2.write_pointer_q`.
-  - Slew over 0.32 ns on 7 pins at SS (4 at TT, 3 at FF; run 25: 74),
-    worst `wire2916/A` 0.3824 ns, each at the far end of a turn buffer's
-    net of about 150 um down a channel. The cell ECO left those nets
-    alone because they read under its 260 ps target before its route,
-    and read worse after it. That detailed route seems to route every net
-    again: its first pass took as long as a whole route's, and nets that
-    the stage did not touch changed. This was not checked net by net.
-  - Hold buffers 10.6% of cell area (`check_final.tcl`, limit 10%; run
-    25: 9.6%): the rebuilt top's global route stage took them from 8.1%
-    after the tree to 10.8%.
-  - Through the hierarchy (`flat_timing.tcl`): func setup -67.5 ps at SS
-    from descriptor slice 5 into `u_pipe5` (209 endpoints), func hold
-    -31.4 ps at SS and -20.1 ps at FF from the partitions' `rsp_data` into
-    `u_cmd_core`, which sign-off does not see through the partition's
-    view: in sta on run 25 the view's arc for `rsp_data[15]` gave 289 ps
-    from the clock pin at SS where the flat path took 252 ps. The views
-    are written under the partition's constraints, derates included, and
-    one table serves setup and hold; whether that is the whole cause was
-    not checked. core_clk spreads 251.9 ps at SS (the shift generator's
-    registers latest), and shift_a 100.8 ps.
+- Top (run 27), from sign-off and the own checks:
+  - Setup -28.3 ps at SS in func and bist on 20 endpoints, -157.9 ps in
+    all, every one in verdict slices 2 and 0 or descriptor slices 2, 3
+    and 5; 13 of them are within 5 ps. The worst,
+    `u_pipe2/verdict_data[26]` into `u_verdict_slice2.entry0_q[26]`,
+    crosses the corridor on wire buffers with up to 140 ps a hop. The
+    cell ECO's detailed route takes up every net again, so paths that it
+    does not touch can change; whether these did was not checked against
+    run 26 net by net. A scratch trial
+    of the timing ECO's Vt swaps on run 27's database (not a stage of the
+    flow) took the stage's own extraction from -28.3 to -5.6 ps with 43
+    swaps; the same database then read -11.3 ps in sta with the flat
+    extraction, on a descriptor input path that is all SLVT hold
+    buffers.
+  - Hold -3.3 ps at FF in func and bist on one endpoint,
+    `pipe1_desc_data[101]` into `u_desc_slice1.entry1_q[101]`.
+  - Hold buffers 11.0% of cell area (`check_final.tcl`, limit 10%; run
+    26: 10.6%). 341 of the cell ECO's 361 new hold buffers sit at
+    `u_cmd_core`'s response registers, for the hold that flat timing
+    finds and the partition's views hide (below).
+  - The partition's timing views carry one table for each arc, from the
+    latest path (write_timing_model as installed writes no early table),
+    so the top reads the partitions' clock-to-output arcs long for hold:
+    on the 36 scalar outputs, 1.09 to 1.26 times flat timing's early
+    arcs at SS and 1.12 to 1.29 times at FF. Sign-off times the top by
+    the views as given and does not see it. The cell ECO's hold work
+    therefore derates the partitions' early cell delays to 0.73.
+  - Through the hierarchy (`flat_timing.tcl`): func setup -9.2 ps at SS
+    into `scan_out[198]`, func hold -22.3 ps at SS and -18.3 ps at FF,
+    all on top ports. The constraints count the top's port delays from a
+    reference register that they pick from every register of the clock;
+    flat, that takes in the partitions' registers. For
+    `pipe1_desc_data[101]` at FF the flat reference was clocked 15 ps
+    earlier than sign-off's, and the path reads -18.3 ps flat and -3.3 ps
+    at sign-off. The script does not correct for this, a weakness found
+    by probe. Without the port paths
+    (a probe, not the script): setup -4.7 ps and hold -5.8 ps at SS (4
+    endpoints, the partitions' `rsp_data` into `u_cmd_core`), met at FF.
+    core_clk spreads 251.9 ps at SS (the shift generator's registers
+    latest), and shift_a 100.6 ps.
+  - Port register skew is 48.6 ps at SS against the 50 ps limit. At FF
+    `pipe2_desc_ready`, behind the cell ECO's clock pin buffer, is the
+    latest port register (46.9 ps); that rule does not weigh the limit.
   - The own shift IR run of the top reads VDD 3.06% and VSS 3.27% against
     2.0% on run 24, both at wire buffers in the channel between `u_pipe3`
-    and `u_pipe4`. It was not run on run 26, whose grid is run 24's and
-    which has 283 cells more, most of them in the channels.
+    and `u_pipe4`. It was not run on runs 25 to 27, whose grid is run
+    24's and which have more cells in the channels; it needs about 18 GB
+    and cannot share the machine with a top sign-off run or route.
 
 ## Using the repository
 
