@@ -203,7 +203,7 @@ where sign-off at the top picked ``u_cmd_core.partial_q[27]`` at
 521.4 ps: 15 ps tighter for hold, and the same path reads -18.3 ps flat
 and -3.3 ps at sign-off. ``flat_timing.tcl`` does not correct for this.
 A probe with
-the port paths set false (``scratch``, not the script) read func setup
+the port paths set false (a probe, not the script) read func setup
 -4.7 ps and hold -5.8 ps at SS (4 endpoints, the partitions' ``rsp_data``
 into ``u_cmd_core``) and both met at FF; run 26's worst there was
 -31.4 ps at SS.
