@@ -99,8 +99,11 @@ Sign-off
 ========
 
 The whole run on ``81068e4`` (``signoff run signoff/brivel_gpe.toml
---record -j 8``) took about 10,300 s (routing, its last check, ended at 10,287 s), with check_final, flat timing, the top
-netlist simulation and probes in sta beside it. Its verdict line reads
+--record -j 8``) took about 10,300 s (routing, its last check, ended at
+10,287 s), with check_final, flat timing, the top
+netlist simulation and probes in sta beside it; two earlier starts of
+the electrical-only run below were stopped beside it, when the machine's
+memory ran short. Its verdict line reads
 ``SIGNOFF FAIL brivel_gpe (not signed off): 27 passed; failed:
 electrical; open: slack``::
 
@@ -128,8 +131,9 @@ electrical; open: slack``::
                       and capture met in setup and hold
 
 With the electrical row taken out of ``signoff/pending``, ``signoff run
-signoff/brivel_gpe.toml --only electrical -j 2 --out
-build/signoff/brivel_gpe.electrical`` on the same database reads
+signoff/brivel_gpe.toml --only electrical -j 8 --out
+build/signoff/brivel_gpe.electrical``, run after the whole run on the
+same database, reads
 ``PASS  electrical   25 of 25 items passed, 2498 s`` and ``SIGNOFF
 PARTIAL``, as ``--only`` gives.
 
