@@ -93,7 +93,8 @@ its own extraction of run 26's timing ECO database at SS, FF and TT:
 
 A scratch trial of the functional session before the stage, on the same
 database, showed each rule's effect in turn; the figures above are the
-stage's own.
+stage's own. The placement is run 26's, so ``runs/brivel_gpe_placed.png``
+stands for this run too; no picture of the routed top was drawn.
 
 Sign-off
 ========
@@ -155,7 +156,9 @@ The 20 setup misses of run 27 are all in verdict slices 2 and 0 and
 descriptor slices 2, 3 and 5; 13 of them are within 5 ps. The worst runs
 from ``u_pipe2/verdict_data[26]`` through its turn buffer and seven wire
 buffers across the corridor, with hops of up to 140 ps at SS. No cell
-of the cell ECO is on it, but the ECO's route takes up every net again.
+of the cell ECO is on it, but the ECO's route seems to take up every net
+again: its first pass took 22 minutes at eight threads, as a whole
+route's does. This was not checked net by net.
 
 ===========================  =============  =============
 Figure                       run 26         run 27
@@ -206,8 +209,8 @@ flat hierarchy that includes the partitions' registers. For
 where sign-off at the top picked ``u_cmd_core.partial_q[27]`` at
 521.4 ps: 15 ps tighter for hold, and the same path reads -18.3 ps flat
 and -3.3 ps at sign-off. ``flat_timing.tcl`` does not correct for this.
-A probe with
-the port paths set false (a probe, not the script) read func setup
+A probe with the port paths set false, not part of the script, read func
+setup
 -4.7 ps and hold -5.8 ps at SS (4 endpoints, the partitions' ``rsp_data``
 into ``u_cmd_core``) and both met at FF; run 26's worst there was
 -31.4 ps at SS.
@@ -219,8 +222,8 @@ Left open
   where no wire changes, is the next step: a scratch trial of
   ``timing_eco.tcl``'s path step on this database took its own
   extraction from -28.3 to -5.6 ps with 43 swaps, and the flat
-  extraction then read -11.3 ps on a descriptor input whose nine hold
-  buffers are all SLVT already.
+  extraction then read -11.3 ps on ``u_desc_slice2.entry0_q[1]``, whose
+  path in run 27's database holds eleven hold buffers, all SLVT already.
 * Hold -3.3 ps at FF on one slice register.
 * Hold buffers 11.0%: 341 of the 361 new ones sit at ``u_cmd_core``'s
   response registers, for hold that only flat timing sees.

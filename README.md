@@ -193,10 +193,10 @@ Open:
     and 5; 13 of them are within 5 ps. The worst,
     `u_pipe2/verdict_data[26]` into `u_verdict_slice2.entry0_q[26]`,
     crosses the corridor on wire buffers with up to 140 ps a hop. The
-    cell ECO's detailed route takes up every net again, so paths that it
-    does not touch can change; whether these did was not checked against
-    run 26 net by net. A scratch trial
-    of the timing ECO's Vt swaps on run 27's database (not a stage of the
+    cell ECO's detailed route seems to take up every net again (its first
+    pass takes as long as a whole route's), so paths that it does not
+    touch can change; whether these did was not checked against run 26
+    net by net. A scratch trial of the timing ECO's Vt swaps on run 27's database (not a stage of the
     flow) took the stage's own extraction from -28.3 to -5.6 ps with 43
     swaps; the same database then read -11.3 ps in sta with the flat
     extraction, on a descriptor input path that is all SLVT hold
@@ -222,11 +222,10 @@ Open:
     `pipe1_desc_data[101]` at FF the flat reference was clocked 15 ps
     earlier than sign-off's, and the path reads -18.3 ps flat and -3.3 ps
     at sign-off. The script does not correct for this, a weakness found
-    by probe. Without the port paths
-    (a probe, not the script): setup -4.7 ps and hold -5.8 ps at SS (4
-    endpoints, the partitions' `rsp_data` into `u_cmd_core`), met at FF.
-    core_clk spreads 251.9 ps at SS (the shift generator's registers
-    latest), and shift_a 100.6 ps.
+    by probe. Without the port paths (a probe, not the script): setup -4.7
+    ps and hold -5.8 ps at SS (4 endpoints, the partitions' `rsp_data`
+    into `u_cmd_core`), met at FF. core_clk spreads 251.9 ps at SS (the
+    shift generator's registers latest), and shift_a 100.6 ps.
   - Port register skew is 48.6 ps at SS against the 50 ps limit. At FF
     `pipe2_desc_ready`, behind the cell ECO's clock pin buffer, is the
     latest port register (46.9 ps); that rule does not weigh the limit.
