@@ -178,12 +178,10 @@ module brivel_gpe
     .rst_out_n (rst_core_n)
   );
 
-  gpe_reset_sync u_fabric_reset_sync (
-    .clk       (clk_fabric),
-    .scan_mode (scan_mode),
-    .rst_in_n  (hresetn),
-    .rst_out_n (rst_fabric_n)
-  );
+  // AHB-Lite releases hresetn synchronously after a rising edge of hclk,
+  // and a master may place a transfer at the next edge, so the fabric
+  // registers take hresetn as it comes, as a synchronous reset
+  assign rst_fabric_n = hresetn;
 
   // ==========================================================================
   // AHB slave and fabric side of the crossing

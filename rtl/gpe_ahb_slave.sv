@@ -101,13 +101,11 @@ module gpe_ahb_slave
   logic hreadyout_q;
   logic hresp_q;
 
-  // Reads take one wait state and CMD_EXEC waits for the core. Ready is low
-  // in reset, against the AHB-Lite rule, because the synchronizer holds the
-  // slave in reset for two cycles after hresetn rises and a transfer started
-  // then must wait instead of being lost.
+  // Reads take one wait state and CMD_EXEC waits for the core. Ready is
+  // high and the response OKAY in reset, as AHB-Lite asks of every slave.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hreadyout_q <= 1'b0;
+      hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
     end else if (accept) begin
       hreadyout_q <= legal & hwrite & ~is_exec;

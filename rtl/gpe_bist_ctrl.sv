@@ -86,7 +86,8 @@ module gpe_bist_ctrl (
     .q   (done_sync)
   );
 
-  // Done edge
+  // Done as the TAP reads it, loaded at the same edge as fail and the
+  // macro index
   always_ff @(posedge tck) begin
     done_seen_q <= done_sync;
   end
@@ -104,7 +105,7 @@ module gpe_bist_ctrl (
       end
     end
 
-    assign test_status[6*pipe +: 6] = {fail_macro_q[pipe], fail_q[pipe], done_sync[pipe]};
+    assign test_status[6*pipe +: 6] = {fail_macro_q[pipe], fail_q[pipe], done_seen_q[pipe]};
   end
 
 endmodule

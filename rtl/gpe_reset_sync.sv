@@ -1,5 +1,6 @@
 // ============================================================================
-// gpe_reset_sync.sv : reset synchronizer with scan bypass
+// gpe_reset_sync.sv : reset synchronizer with asynchronous assertion and
+// scan bypass
 // ============================================================================
 
 module gpe_reset_sync (
@@ -9,15 +10,23 @@ module gpe_reset_sync (
   output logic rst_out_n
 );
 
-  logic rst_sync_n;
+  logic meta_q;
+  logic sync_q;
 
-  gpe_sync u_sync (
-    .clk (clk),
-    .d   (rst_in_n),
-    .q   (rst_sync_n)
-  );
+  // Both stages clear as soon as rst_in_n falls, so the synchronized reset
+  // falls with it and every register that it resets takes it at the next
+  // edge. The release passes both stages.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
 
   // Scan mode hands the reset pin straight to the tester.
-  assign rst_out_n = scan_mode ? rst_in_n : rst_sync_n;
+  assign rst_out_n = scan_mode ? rst_in_n : sync_q;
 
 endmodule

@@ -44,8 +44,8 @@ proc scan_mode_source {} {
 lassign [scan_mode_source] scan_mode_pin scan_mode_inverted
 
 # Scan mode is off while BIST runs. Held at its source, the value reaches
-# the clock mux selects, the reset synchronizer bypasses and the shift
-# generator alike.
+# the clock mux selects, the core reset synchronizer's bypass and the
+# shift generator alike.
 set_case_analysis [expr {0 ^ $scan_mode_inverted}] $scan_mode_pin
 
 # Scan shift is off while BIST runs
@@ -78,10 +78,10 @@ if {[llength $srams]} {
 # ============================================================================
 
 set clock_ports       [get_ports {clk hclk tck}]
-set reset_ports       [get_ports {rst_n hresetn trst_n}]
+set reset_ports       [get_ports {rst_n trst_n}]
 set descriptor_inputs [get_ports {pipe*_desc_valid pipe*_desc_data* pipe*_verdict_ready}]
 set verdict_outputs   [get_ports {pipe*_desc_ready pipe*_verdict_valid pipe*_verdict_data*}]
-set ahb_inputs        [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_inputs        [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs       [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set tap_inputs        [get_ports {tms tdi}]
 set tap_output        [get_ports tdo]
@@ -120,6 +120,9 @@ set_output_delay {*}$core_outside -min 0   [get_ports shift_a_out]
 # Fabric clock ports
 # ============================================================================
 
+# hresetn is an AHB-Lite input like the bus's own: it is released
+# synchronously after a rising edge of hclk, and the fabric registers take
+# it as a synchronous reset, so it has the bus inputs' budget and hold check
 set fabric_outside [at_mean_arrival fabric_clk]
 set_input_delay  {*}$fabric_outside -max 900  $ahb_inputs
 set_input_delay  {*}$fabric_outside -min 0    $ahb_inputs
@@ -149,19 +152,16 @@ set_output_delay {*}$tap_outside -min 0                        $tap_output
 # (about 970 ps at SS), one core period left rst_n about 30 ps for its wire
 # and the input buffer, and run 25 missed it by 23.0 ps at SS.
 set_input_delay 0 -clock core_clk   [get_ports rst_n]
-set_input_delay 0 -clock fabric_clk [get_ports hresetn]
 set_input_delay 0 -clock tck        [get_ports trst_n]
 
-# rst_n enters a two-flop synchronizer, so it has no timing relation to
-# core_clk; one core period bounds the wire to the first stage
+# rst_n has no timing relation to core_clk. It clears both stages of the
+# core reset synchronizer at once, and its release passes both stages.
+# One core period bounds the wire to the stages' reset pins and, through
+# them, the falling synchronized reset to every register that it resets.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer settles a late release, so there is no hold requirement
+# The synchronizer settles a late release, and the reset is held for four
+# cycles, so there is no hold or removal requirement
 set_false_path -hold -from [get_ports rst_n]
-
-# hresetn enters the fabric reset synchronizer; one fabric period bounds it
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn]
-# The synchronizer settles a late release, so there is no hold requirement
-set_false_path -hold -from [get_ports hresetn]
 
 # trst_n clears the TAP asynchronously and is released with tms high, so
 # the TAP stays in Test-Logic-Reset whichever edge sees the release first.

@@ -56,7 +56,7 @@ proc scan_mode_source {} {
 lassign [scan_mode_source] scan_mode_pin scan_mode_inverted
 
 # Scan mode is on. Held at its source, the value switches every clock mux
-# to its phase and bypasses both reset synchronizers.
+# to its phase and bypasses the core reset synchronizer.
 set_case_analysis [expr {1 ^ $scan_mode_inverted}] $scan_mode_pin
 
 # The scan enable stays free and is timed against the phases for one
@@ -160,13 +160,13 @@ set_input_delay 0 -clock shift_a [get_ports {rst_n hresetn}]
 set_input_delay 0 -clock tck     [get_ports trst_n]
 
 # In scan mode rst_n bypasses its synchronizer and reaches every scanned
-# register, and the tester changes it only between shift bursts. Half a
-# shift period bounds it.
+# register, and the synchronizer's reset pins, and the tester changes it
+# only between shift bursts. Half a shift period bounds it.
 set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports rst_n]
 # The tester holds rst_n steady around every phase edge, so there is no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn bypasses the fabric synchronizer in the same way
+# hresetn reaches the fabric registers in the same way
 set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports hresetn]
 # The tester holds hresetn steady around every phase edge, so there is no hold requirement
 set_false_path -hold -from [get_ports hresetn]

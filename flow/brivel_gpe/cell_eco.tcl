@@ -71,8 +71,8 @@ if {$eco_step eq "extract"} {
   exit
 }
 
-# Path and worst slack commands give seconds; pin properties and reports
-# give the constraints' unit, ps
+# Path and worst slack commands give seconds. Pin properties, reports and
+# the -slack_max of find_timing_paths use the constraints' unit, ps.
 proc ps {seconds} { expr {$seconds * 1e12} }
 
 proc slack_summary {label} {
@@ -343,7 +343,7 @@ proc plan_hold {label} {
   }
   set plan {}
   set ends [lmap end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$eco_hold_target_ps * 1e-12}]] {
+    -slack_max $eco_hold_target_ps] {
     list [get_full_name [$end pin]] [ps [$end slack]]
   }]
   foreach end $ends {
@@ -428,7 +428,7 @@ proc hold_buffer {name} {
 set removed [dict create]
 set ends {}
 foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max [expr {$eco_setup_target_ps * 1e-12}]] {
+  -slack_max $eco_setup_target_ps] {
   set names {}
   foreach pin [[$end path] pins] {
     if {[$pin is_top_level_port]} continue

@@ -247,9 +247,9 @@ proc output_pin {name} {
   lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0
 }
 
-# Pin properties are in the constraints' time unit, ps, where the path and
-# worst slack commands give seconds. Run 25's build read the property
-# as seconds, so every floor below stood at 0 ps, not at its setting.
+# Pin properties and the -slack_max of find_timing_paths are in the
+# constraints' time unit, ps, where the path and worst slack commands give
+# seconds.
 proc through_slack {name side} {
   get_property [output_pin $name] slack_$side
 }
@@ -261,7 +261,7 @@ set setup_swaps 0
 set setup_reverted 0
 for {set round 0} {$round < 3} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$eco_setup_target_ps * 1e-12}]]
+    -slack_max $eco_setup_target_ps]
   set changed {}
   foreach end $ends {
     foreach name [path_cells $end] {
