@@ -177,9 +177,10 @@ scan_out            32    out    scan chain outputs
 
 ``desc_ready`` is a register output. It is high only while ``pipe_en`` is
 high, the partition is out of reset and not in BIST, no command slot is
-due, and the verdict queue has room for every descriptor in flight. The
-verdict queue holds 16 verdicts, so a partition with ``verdict_ready`` held
-high accepts one descriptor per cycle without a gap.
+due, and the verdict queue has room for every descriptor in flight. It
+falls at the first edge that samples ``pipe_en`` low. The verdict queue
+holds 16 verdicts, so a partition with ``verdict_ready`` held high accepts
+one descriptor per cycle without a gap.
 
 The pipeline never stalls. A descriptor accepted at edge 0 moves through
 the stages below.
@@ -189,7 +190,8 @@ Edge        Stage
 ==========  ==================================================================
 0           descriptor register, group range check
 1           permission matrix read
-2           cell register (chain, default action, count enable), counter read
+2           cell register (chain, default action, count enable, out-of-range
+            action from ``oor_action``), counter read
 3           counter sum register
 4           counter write
 3 + 2k      rule read of stage k (k = 0 to S - 1)
@@ -212,8 +214,9 @@ transfer takes place.
 
 A command is presented for one cycle with ``cmd_valid`` high and is
 answered later by a one-cycle ``rsp_valid``. The top sends one command at
-a time and waits for the response before the next. The operations are
-listed below.
+a time and waits for the response before the next. The next command may be
+sampled at the edge after the one that sets ``rsp_valid``. The operations
+are listed below.
 
 ====  ================  ======================================================
 Op    Name              Effect
@@ -236,7 +239,8 @@ Op    Name              Effect
 A command fails, has no effect on any table or counter and is answered
 with ``rsp_error`` high in these cases: op 0, 6 or 7; RULE_COMMIT to a stage
 of S or above; RULE_COMMIT without all eight beats; COUNTER_PRESET without
-beats 0 and 1; any command received while the partition is in BIST. A
+beats 0 and 1; any command received at an edge from the first that
+samples ``bist_mode`` high to the first that samples it low. A
 failed RULE_COMMIT or COUNTER_PRESET still clears the mask. The mask is
 also cleared by reset.
 
@@ -282,8 +286,9 @@ S + 2 to S + 9      counter macros 0 to 7
 
 At the end of the pass ``bist_done`` rises. ``bist_fail`` is high when any
 read differed from the expected data, and ``bist_fail_macro`` then holds
-the index of the first failing macro. The outputs hold until ``bist_mode``
-falls and are cleared when the next pass starts. A fall of ``bist_mode``
+the index of the first failing macro. The outputs hold, after
+``bist_mode`` falls too, until the next pass starts, which clears them. A
+fall of ``bist_mode``
 before the end aborts the pass. After any exit the tables hold test
 patterns, and the top has cleared ``pipe_en``.
 
@@ -317,7 +322,7 @@ Port                       Bits  Dir    Description
 clk                        1     in     core clock, 1.0 GHz
 rst_n                      1     in     core reset, active low, asynchronous
 hclk                       1     in     fabric clock, 500 MHz
-hresetn                    1     in     fabric reset, active low, asynchronous
+hresetn                    1     in     fabric reset, active low, released on ``hclk``
 tck                        1     in     TAP clock, 25 MHz
 trst_n                     1     in     TAP reset, active low
 tms                        1     in     TAP mode select
@@ -358,7 +363,7 @@ The slices give full throughput.
 The AHB-Lite slave runs on ``hclk`` and decodes ``ahb_haddr[7:0]``. Only
 word transfers are accepted. A transfer to an unmapped address or of
 another size gets an ERROR response and has no effect. Writes to read-only
-registers are ignored.
+registers are ignored. Bits not listed read as 0.
 
 =======  ===========  ====  ================================================
 Offset   Name         Type  Contents
@@ -372,6 +377,8 @@ Offset   Name         Type  Contents
 0x14     SNAP_LO      RO    counter snapshot bits 31:0
 0x18     SNAP_HI      RO    counter snapshot bits 63:32
 =======  ===========  ====  ================================================
+
+A read of CMD_EXEC returns 0 with OKAY.
 
 A write to CMD_EXEC copies op, CMD_ARG and CMD_DATA into the command
 registers of the crossing and requests the core side. The data phase is
@@ -409,14 +416,18 @@ Test-Logic-Reset state.
 Instruction  Code    Length  Data register
 ===========  ======  ======  ===============================================
 IDCODE       0001    32      32'h1000_6E53, selected after reset
-TEST_CTRL    1000    8       [0] scan_mode, [1] bist_mode, [7:2] pipe mask
+TEST_CTRL    1000    8       [0] scan_mode, [1] bist_mode, [7:2] pipe mask.
+                             Capture-DR loads its current value
 BIST_STATUS  1001    36      pipe i in bits 6i + 5 to 6i: fail_macro[3:0],
                              fail, done
 BYPASS       1111    1       also for every other code
 ===========  ======  ======  ===============================================
 
 TEST_CTRL is updated at Update-DR and cleared by a TAP reset. BIST runs on
-the pipes whose mask bit is set while bist_mode is 1.
+the pipes whose mask bit is set while bist_mode is 1. A pipe's done bit in
+BIST_STATUS is loaded at the TCK edge that loads its fail and fail_macro
+bits, so a capture that reads done as 1 also reads the result of the
+pass.
 
 4.4 Clocks and modes
 --------------------
@@ -441,24 +452,34 @@ it.
 4.5 Resets
 ----------
 
-``rst_n`` and ``hresetn`` are synchronized to their own clocks by two
-stages, which ``scan_mode`` bypasses. A reset must be held for at least
-four cycles of its own clock. Each domain's reset acts alone.
+``rst_n`` is asynchronous. Its fall clears the two stages of the core
+reset synchronizer at once, and its release passes through both stages.
+``hresetn`` is released synchronously after a rising edge of ``hclk``, as
+AHB-Lite gives it, and the fabric registers take it as a synchronous
+reset. ``scan_mode`` bypasses the core reset synchronizer. A reset must be
+held for at least four cycles of its own clock. Each domain's reset acts
+alone. ``trst_n`` must be low at power-up, before ``rst_n`` is released.
 
 A core reset clears the partitions, the slices, the pipe enables and the
-out-of-range action, and sets the core reset flag. The synchronizer
-releases it two core edges after ``rst_n`` rises, so every descriptor
-ready stays low for at least two core cycles after that. Descriptor ready and
-verdict valid are low during the reset. Table and counter contents are
-kept. A command that meets a core reset is completed with an ERROR
-response, and its effect on the tables is undefined. The fabric side keeps
-running and registers stay readable.
+out-of-range action, and sets the core reset flag. Descriptor ready and
+verdict valid fall at the first core edge after ``rst_n`` falls and are low
+at every later edge of the reset. The synchronizer releases the reset two
+core edges after ``rst_n`` rises, so every descriptor ready stays low for
+at least two core cycles after that. Table and counter contents are kept.
+A command that meets a core reset is completed with an ERROR response, and
+its effect on the tables is undefined. The fabric side keeps running and
+registers stay readable.
 
-A fabric reset clears the AHB registers and makes the slave answer no
-transfer until it ends. It leaves the command registers of the crossing
-unchanged. A command already requested is finished by the core side, and
-its result is dropped. After the reset, CMD_EXEC is held off until the core
-side has finished. The core side and the pipes keep running.
+A fabric reset clears CMD_ARG, CMD_DATA, SNAP_LO and SNAP_HI. STATUS keeps
+the core reset flag and the pipe enables. At every ``hclk`` edge that
+samples ``hresetn`` low the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` OKAY and takes no transfer. It takes an address phase at
+every edge that samples ``hresetn`` high, so a transfer placed in the
+first cycle after the reset is carried out. A fabric reset leaves the
+command registers of the crossing unchanged. A command already requested
+is finished by the core side, and its result is dropped. After the reset,
+CMD_EXEC is held off until the core side has finished. The core side and
+the pipes keep running.
 
 A TAP reset clears TEST_CTRL, which ends scan mode and BIST.
 
@@ -490,4 +511,10 @@ fabric reset while a command is requested        the command completes intact or
                                                  and its result is dropped
 counter command while any pipe is in BIST        ERROR from the top, no partition sees it
 BIST request while a command is in flight        BIST entry waits for the command's response
+BIST request while the pipe's slice holds        entry waits until the partition has taken
+descriptors                                      them; until then commands reach the pipe and
+                                                 its enable bit stays set
+WRITE_CONFIG that changes the out-of-range       each pipe changes at one descriptor;
+action against descriptors                       descriptors accepted after the command is
+                                                 answered take the new action
 ===============================================  =============================================

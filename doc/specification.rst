@@ -196,14 +196,16 @@ configuration                   ``core_clk``    spine                   pipe ena
 BIST control                    ``core_clk``    spine                   ``bist_mode`` to each pipe, entry hold-off
 TAP                             ``tck``         spine, south            IDCODE, TEST_CTRL, BIST_STATUS, BYPASS
 shift generator, clock muxes    ``clk``         spine                   three shift phases, ``shift_a_out``
-reset synchronizers             own clocks      spine                   ``rst_n`` and ``hresetn``
+core reset synchronizer         ``core_clk``    spine                   ``rst_n``, asserted at once
 descriptor slices (6)           ``core_clk``    corridor, west end      full-throughput two-entry register slice
 verdict slices (6)              ``core_clk``    corridor, east end      full-throughput two-entry register slice
 ==============================  ==============  ======================  ==========================================
 
-A pipe-enable bit for each pipe gates its input ready. It is cleared by a
-core reset and by BIST entry, and software sets it after loading the
-tables. The slices add one cycle each way at the top ports and give the
+A pipe-enable bit for each pipe gates its input ready. The pipe's
+descriptor ready is low by the time a WRITE_CONFIG that clears its bit is
+answered, and every descriptor taken before then gets its verdict. The bit
+is cleared by a core reset and by BIST entry, and software sets it after
+loading the tables. The slices add one cycle each way at the top ports and give the
 partition ports a full cycle for the wire to the slice. A slice holds two
 entries, written under a write pointer and read through a 2:1 select
 under a read pointer. The ready input reaches only the pointer, count and
@@ -272,16 +274,22 @@ capture pulse (stuck-at test). BIST runs at the core rate.
 ----------
 
 Every scanned flop has a synchronous reset, because no ASAP7 scan flop has
-an asynchronous one. ``rst_n`` and ``hresetn`` are synchronized to their
-own clocks by two-flop synchronizers, which ``scan_mode`` bypasses. The
+an asynchronous one. ``rst_n`` passes a two-flop reset synchronizer whose
+stages it clears asynchronously, so the synchronized core reset falls with
+``rst_n`` and every core register takes it at the next edge, while the
+release passes both stages. ``scan_mode`` bypasses the synchronizer. The
 partition's ``rst_n`` is the top's synchronized core reset and is timed as
-a synchronous input. The TAP resets asynchronously on ``trst_n`` and is
-not scanned.
+a synchronous input. ``hresetn`` needs no synchronizer, because AHB-Lite
+releases it synchronously after a rising edge of ``hclk`` and a master may
+place a transfer at the next edge. The fabric registers take it as a
+synchronous reset, and it is timed as an AHB-Lite input. The TAP resets
+asynchronously on ``trst_n`` and is not scanned.
 
-At power-up ``rst_n`` must be released after ``hresetn``, with both clocks
-running. Until the fabric reset has passed its synchronizer, the request of
-the command crossing is unknown, and a core that leaves reset earlier can
-capture an unknown command.
+At power-up ``trst_n`` must be low before ``rst_n`` is released, since
+TEST_CTRL is cleared only by the TAP reset. ``rst_n`` must be released
+after ``hresetn``, with both clocks running. Until an ``hclk`` edge has
+sampled ``hresetn`` low, the request of the command crossing is unknown,
+and a core that leaves reset earlier can capture an unknown command.
 
 A reset of one domain alone leaves the other domains running, and no port
 accepts a transfer while the logic behind it is in reset. The effect of
@@ -325,12 +333,14 @@ response, counter word      core to fabric   held while the acknowledge is high,
 ``bist_mode``, pipe mask    TCK to core      ``bist_mode`` through a two-flop synchronizer, the
                                              mask sampled at its synchronized rising edge
 BIST status                 core to TCK      done through a two-flop synchronizer, fail and the
-                                             macro index read as data qualified by it
+                                             macro index read as data qualified by it, loaded
+                                             with the done bit that the TAP reads
 core reset flag             core to fabric   two-flop synchronizer on a sticky level
 pipe enables in STATUS      core to fabric   two-flop synchronizer for each bit, since the bits
                                              are independent levels
-``rst_n``, ``hresetn``      port to own      two-flop reset synchronizer, bypassed in scan mode
-                            clock
+``rst_n``                   port to core     two-flop reset synchronizer, cleared at once by
+                                             ``rst_n`` and released through both stages,
+                                             bypassed in scan mode
 ``trst_n``                  port to TAP      asynchronous reset, released with ``tms`` high so
                                              that the TAP stays in Test-Logic-Reset
 ``scan_mode``               TCK to all       static in each mode, set by case analysis
@@ -372,10 +382,14 @@ interface specification, section 3.4.
 
 The top raises a pipe's ``bist_mode`` when the synchronized ``bist_mode``
 of TEST_CTRL is high and the pipe's mask bit is set, and only after the
-response of any command already broadcast has arrived. The partition
+response of any command already broadcast has arrived. It also waits until
+the pipe's descriptor slice, which takes no new descriptor from the request
+on, has passed its last descriptor to the partition, which may wait on the
+verdict port. The partition
 starts on that rising edge. It drops ``desc_ready``, waits until the
 pipeline and the verdict queue are empty, and only then switches the SRAM
-wrappers to the BIST inputs. BIST entry also clears the pipe's enable bit.
+wrappers to the BIST inputs. BIST entry also clears the pipe's enable bit. While a pipe is in BIST,
+WRITE_CONFIG leaves its enable bit clear.
 When a command and a BIST entry fall due in one cycle, the command is
 broadcast first and the entry waits for its response.
 
@@ -390,7 +404,9 @@ as a second guard.
 A pass ends at its last March element, on ``bist_mode`` falling, or on a
 TAP reset. After any of these the pipe-enable bit stays clear, because the
 macros hold test patterns, and software reloads the tables before it sets
-the bit again.
+the bit again. After a core reset with bist_mode still set in TEST_CTRL,
+the top raises ``bist_mode`` again for the masked pipes and a new pass
+runs.
 
 10. Floorplan
 =============
