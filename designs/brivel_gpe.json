@@ -72,7 +72,8 @@
       "+test=out_of_range",
       "+test=registers",
       "+test=tap_basic",
-      "+test=shift"
+      "+test=shift",
+      "+test=fabric_release,core_reset_ports"
     ]
   },
   "spec": "doc/specification.rst",

@@ -700,39 +700,49 @@ descriptors per cycle (at least 1.0 per partition, 6.0 at the top) and the
 verdict latency at the partition ports (at most 13), and gives the
 activity for the power and IR runs. The other runs are listed below.
 
-=================  ===============  ==========================================================
-Testbench          Run              Case
-=================  ===============  ==========================================================
-``gpe_pipe_tb``    full_rule        every rule field at full width, in the last rule of the
-                                    last stage (bits 255:192)
-``gpe_pipe_tb``    reset            beats 0 to 4, a 20-cycle reset with the bus idle, beats 5
-                                    to 7 and a commit that gets ERROR while the old word
-                                    still decides, then a reset in mid-traffic and a
-                                    descriptor in the first cycle after it
-``gpe_pipe_tb``    wrap             a preset near the wrap through beats 0 and 1, hits on
-                                    that cell, and both counts checked modulo their width
-``gpe_pipe_tb``    out_of_range     ``src_group`` 40 with ``dst_group`` 3 and counting
-                                    enabled on cell (8, 3), with code 63 and the counter
-                                    unchanged expected
-``brivel_gpe_tb``  core_reset       requests raised 0 to 6 ns after ``rst_n`` falls with
-                                    short and long resets, the flag set, resets in
-                                    mid-traffic and an access in the first cycle after
-``brivel_gpe_tb``  fabric_reset     a fabric reset at each step of a command's handshake,
-                                    with the command completed intact or not at all, and an
-                                    access in the first cycle after
-``brivel_gpe_tb``  readback         one pipe preset near the wrap, six-pipe sums checked
-                                    modulo 2^28 and 2^36, and reads with clear under
-                                    sustained traffic
-``brivel_gpe_tb``  bist             BIST started through the TAP at full traffic, each
-                                    accepted descriptor checked, ready low until the enable
-                                    bit is written
-``brivel_gpe_tb``  bist_one_pipe    BIST on one pipe, ops 1 to 5 refused with no pipe
-                                    changed, and entry held while a command is in flight
-``brivel_gpe_tb``  tap_reset        a TAP reset in mid-pass and in mid-traffic, with ready
-                                    low until the enable bit is written
-``brivel_gpe_tb``  shift            ``shift_a_out`` following phase A in scan mode and low
-                                    otherwise
-=================  ===============  ==========================================================
+======================  ====================  ==========================================================
+Testbench               Run                   Case
+======================  ====================  ==========================================================
+``gpe_pipe_tb``         full_rule             every rule field at full width, in the last rule of the
+                                              last stage (bits 255:192)
+``gpe_pipe_tb``         reset                 beats 0 to 4, a 20-cycle reset with the bus idle, beats 5
+                                              to 7 and a commit that gets ERROR while the old word
+                                              still decides, then a reset in mid-traffic and a
+                                              descriptor in the first cycle after it
+``gpe_pipe_tb``         wrap                  a preset near the wrap through beats 0 and 1, hits on
+                                              that cell, and both counts checked modulo their width
+``gpe_pipe_tb``         out_of_range          ``src_group`` 40 with ``dst_group`` 3 and counting
+                                              enabled on cell (8, 3), with code 63 and the counter
+                                              unchanged expected
+``brivel_gpe_tb``       core_reset            requests raised 0 to 6 ns after ``rst_n`` falls with
+                                              short and long resets, the flag set, resets in
+                                              mid-traffic and an access in the first cycle after
+``brivel_gpe_tb``       fabric_reset          a fabric reset at each step of a command's handshake,
+                                              with the command completed intact or not at all, and an
+                                              access in the first cycle after
+``brivel_gpe_tb``       readback              one pipe preset near the wrap, six-pipe sums checked
+                                              modulo 2^28 and 2^36, and reads with clear under
+                                              sustained traffic
+``brivel_gpe_tb``       bist                  BIST started through the TAP at full traffic, each
+                                              accepted descriptor checked, ready low until the enable
+                                              bit is written
+``brivel_gpe_tb``       bist_one_pipe         BIST on one pipe, ops 1 to 5 refused with no pipe
+                                              changed, and entry held while a command is in flight
+``brivel_gpe_tb``       tap_reset             a TAP reset in mid-pass and in mid-traffic, with ready
+                                              low until the enable bit is written
+``brivel_gpe_tb``       shift                 ``shift_a_out`` following phase A in scan mode and low
+                                              otherwise
+``brivel_gpe_tb``       fabric_release        a fabric reset released after an ``hclk`` edge, then a
+                                              CMD_DATA write, an ID read and a CLEAR_FLAG placed at
+                                              the next edge and taken there with OKAY, with ready
+                                              and OKAY at every edge that samples ``hresetn`` low
+``brivel_gpe_tb``       core_reset_ports      ``rst_n`` falling at eight points of a core cycle with
+                                              the verdict side ready and held off, ready and verdict
+                                              valid low from the first core edge and no descriptor
+                                              taken from the second, then a CLEAR_FLAG whose request
+                                              reaches the core one cycle after ``rst_n`` is released
+                                              (OKAY) or one cycle before (ERROR)
+======================  ====================  ==========================================================
 
 14.3 Mutant survivors
 ---------------------
@@ -740,7 +750,7 @@ Testbench          Run              Case
 The mutants drawn by sign-off leave the survivors below at the sign-off
 draw. Each mutated copy was run in lockstep beside the unmutated design
 on every testbench run, and no output of its level differed in any cycle,
-so no test at that level can catch it.
+so no testbench run at that level catches it.
 
 ==========  ===============================================  ===================================================
 Level       Mutant                                           Why no output changes
@@ -752,7 +762,10 @@ top         ``gpe_command.sv``, reset value of               the partition gives
                                                              next broadcast overwrites (the partition testbench
                                                              catches it)
 top         ``gpe_bist.sv``, ``second`` inverted while       every way into the run state passes the drain
-            ``bist_mode`` is low                             state, which clears it
+            ``bist_mode`` is low                             state, which clears it. A run that raises
+                                                             ``scan_en`` during a pass does catch it, but
+                                                             cannot stand in the testbench, since
+                                                             ``scan_en`` shifts the final netlist's chains
 partition   ``gpe_clock_gate.sv``, clock inverted at the     the entry loads the same data half a cycle early,
             gate of verdict queue entry 6                    which shows only with 17 verdicts queued, and the
                                                              credit allows 16
@@ -771,8 +784,9 @@ Script                                  Checks
 ======================================  ==========================================================
 scan shift simulation                   every chain shifted in its phase on the final netlist,
                                         with ``scan_mode`` set through the TAP
-BIST simulation                         all 6(10 + S) macros on the final netlist, and one
-                                        defective macro model reported by index through the TAP
+BIST simulation                         all 6(10 + S) macros on the final netlist, one
+                                        defective macro model reported by index through the TAP,
+                                        and one read after a pass waited out with TCK stopped
 four-state reset simulation (Icarus)    no control output unknown after reset
 flat timing                             timing across the hierarchy, and skew within each domain
                                         and each shift phase

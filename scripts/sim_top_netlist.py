@@ -111,7 +111,8 @@ def write_defects(path):
 
 
 def read_plan(path):
-    """Reads BIST passes, one line each: defect and expected failure, pipe:macro or none."""
+    """Reads BIST passes, one line each: defect and expected failure, pipe:macro or none,
+    then the word stopped for a pass read once after it ends with TCK stopped."""
     if not path.is_file():
         raise CheckError(f"missing BIST plan {path}")
     plan = []
@@ -119,6 +120,9 @@ def read_plan(path):
         words = line.split("#")[0].split()
         if not words:
             continue
+        stopped = words[-1] == "stopped"
+        if stopped:
+            words = words[:-1]
         values = []
         for word in words:
             match = re.fullmatch(r"(\d+):(\d+)", word)
@@ -130,7 +134,7 @@ def read_plan(path):
                 raise CheckError(f"{path}:{number}: {word} is not a pipe:macro or none")
         if len(values) != 2:
             raise CheckError(f"{path}:{number}: expected a defect and an expected result")
-        plan.append(tuple(values))
+        plan.append((values[0], values[1], stopped))
     if not plan:
         raise CheckError(f"{path}: no BIST pass")
     return plan
@@ -179,11 +183,14 @@ def label(value):
     return "none" if value is None else f"{value[0]}:{value[1]}"
 
 
-def run_bist(image, folder, defect, expect, timeout, extra):
+def run_bist(image, folder, defect, expect, stopped, timeout, extra):
     name = f"bist_defect_{label(defect)}_expect_{label(expect)}".replace(":", "_")
     command = [netsim.tool("vvp"), "-n", str(image)]
     if defect is not None:
         command += [f"+defect_pipe={defect[0]}", f"+defect_macro={defect[1]}"]
+    if stopped:
+        name += "_stopped"
+        command += ["+stopped"]
     command += [f"+expect={label(expect)}"] + extra
     code, text, seconds = netsim.run(command, folder / f"{name}.log", timeout)
     result = re.search(r"^BIST (pass|FAIL) (.*)$", text, re.M)
@@ -198,7 +205,7 @@ def run_bist(image, folder, defect, expect, timeout, extra):
     else:
         detail = f"simulation ended without a result (exit {code})"
     line = (f"bist   {'PASS' if ok else 'FAIL'}  defect {label(defect):>5}, expect "
-            f"{label(expect):>5}  {detail}  ({seconds:.0f} s)")
+            f"{label(expect):>5}{'  stopped' if stopped else ''}  {detail}  ({seconds:.0f} s)")
     if result is None:
         line += "\n" + netsim.tail(text, 8)
     return ok, line
@@ -222,7 +229,9 @@ def simulate(args):
                                            top_cells, pipe_ports, pipe_cells)
         netsim.write_chain_checks(chains, top_cells, folder / "chain_checks.svh")
         write_chain_phases(chains, folder / "chain_phases.svh")
-    plan = [(None, None), ((3, 9), (3, 9))]
+    # A clean pass and a defect, both polled, and a defect read after a pass
+    # with TCK stopped
+    plan = [(None, None, False), ((3, 9), (3, 9), False), ((1, 4), (1, 4), True)]
     if args.bist_plan:
         plan = read_plan(Path(args.bist_plan).absolute())
     if "bist" in wanted:
@@ -244,9 +253,9 @@ def simulate(args):
                                 args.shift_timeout)
         passes = []
         if "bist" in wanted:
-            passes = [pool.submit(run_bist, images["bist"], folder, defect, expect,
+            passes = [pool.submit(run_bist, images["bist"], folder, defect, expect, stopped,
                                   args.bist_timeout, args.plusarg)
-                      for defect, expect in plan]
+                      for defect, expect, stopped in plan]
         if shift:
             shift_ok, line, details = shift.result()
             stray = unparsed(folder / "shift.log", "shift")
@@ -307,6 +316,11 @@ def bad_inputs(args):
         ("topsim_bist", command("topsim_bist", top_chains, pipe_chains, "--only", "bist",
                                 "--bist-plan", str(CASES / "topsim_bist.plan")),
          [r"defect +4:7, expect +4:8 .*expected macro 8 on pipe 4, reported macro 7"]),
+        ("topsim_bist_stopped", command("topsim_bist_stopped", top_chains, pipe_chains,
+                                        "--only", "bist", "--bist-plan",
+                                        str(CASES / "topsim_bist_stopped.plan")),
+         [r"defect +4:7, expect +4:8  stopped .*second scan, expected macro 8 on pipe 4, "
+          r"reported macro 7"]),
         ("topsim_bist_watchdog", command("topsim_bist_watchdog", top_chains, pipe_chains,
                                          "--only", "bist", "--bist-plan", str(one_pass),
                                          "--plusarg=+max_cycles=3000"),
@@ -324,8 +338,8 @@ def bad_inputs(args):
          command("topsim_no_simulator", top_chains, pipe_chains), [r"missing tool: iverilog"]),
     ]
 
-    # The full BIST pass is the longest case, so it starts first
-    cases.sort(key=lambda case: case[0] != "topsim_bist")
+    # The full BIST passes are the longest cases, so they start first
+    cases.sort(key=lambda case: case[0] not in ("topsim_bist", "topsim_bist_stopped"))
     cases = [case + (case_folder / f"{case[0]}.log",) for case in cases]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(netsim.expect_failure, cases))

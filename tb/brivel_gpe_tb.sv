@@ -104,6 +104,7 @@ module brivel_gpe_tb;
   logic [31:0]  verdict_data  [PIPES];
 
   logic         ahb_hsel;
+  logic         ahb_hready;
   logic [7:0]   ahb_haddr;
   logic [1:0]   ahb_htrans;
   logic         ahb_hwrite;
@@ -141,7 +142,7 @@ module brivel_gpe_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
@@ -162,7 +163,8 @@ module brivel_gpe_tb;
     .hwdata    (ahb_hwdata),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp),
-    .hrdata    (ahb_hrdata)
+    .hrdata    (ahb_hrdata),
+    .hready    (ahb_hready)
   );
 
   brivel_gpe_tb_tap tap (
@@ -236,7 +238,6 @@ module brivel_gpe_tb;
   int          cell_list     [$];
   bit          checks_on     = 0;
   longint      edge_count    = 0;
-  int          rst_low       = 0;
 
   // Matrix word changed under traffic in the fabric reset sweep
   bit          pair_mode     = 0;
@@ -519,15 +520,17 @@ module brivel_gpe_tb;
     head_shown[pipe] = -1;
   endfunction
 
-  always @(negedge clk) begin
-    edge_count++;
-    rst_low = rst_n ? 0 : rst_low + 1;
-  end
+  always @(negedge clk) edge_count++;
 
-  // Rising edges of clk since rst_n rose
+  // Rising edges of clk since rst_n rose, and those that sampled it low
+  // since it fell
   int rst_released = 0;
+  int rst_edges    = 0;
 
-  always @(posedge clk) rst_released = rst_n ? rst_released + 1 : 0;
+  always @(posedge clk) begin
+    rst_released = rst_n ? rst_released + 1 : 0;
+    rst_edges    = rst_n ? 0 : rst_edges + 1;
+  end
 
   // Inputs change and outputs are read at the falling edge, so a transfer at
   // a rising edge is seen at the falling edge that follows it.
@@ -551,14 +554,20 @@ module brivel_gpe_tb;
 
         // Descriptor side
         if (valid_last && ready_last) begin
+          if (rst_edges >= 2)
+            fail($sformatf("pipe %0d descriptor taken at core edge %0d of a reset", pipe,
+                           rst_edges));
           accept(pipe, data_last);
           valid_last = 0;
         end
 
-        // Nothing passes while the core is in reset or the pipe is closed
-        if (rst_low >= 6 && (desc_ready[pipe] !== 1'b0 || verdict_valid[pipe] !== 1'b0))
-          fail($sformatf("pipe %0d ready %b verdict valid %b during core reset",
-                         pipe, desc_ready[pipe], verdict_valid[pipe]));
+        // Nothing passes from the second core edge of a reset on, or while
+        // the pipe is closed. The outputs read here are those that the next
+        // rising edge sees.
+        if (!rst_n && rst_edges >= 1 &&
+            (desc_ready[pipe] !== 1'b0 || verdict_valid[pipe] !== 1'b0))
+          fail($sformatf("pipe %0d ready %b verdict valid %b at core edge %0d of a reset",
+                         pipe, desc_ready[pipe], verdict_valid[pipe], rst_edges + 1));
         if (rst_n && rst_released <= 2 && desc_ready[pipe] !== 1'b0)
           fail($sformatf("pipe %0d ready %0d core edges after rst_n rose", pipe, rst_released));
         if (!ready_allowed[pipe] && desc_ready[pipe] !== 1'b0) begin
@@ -1194,6 +1203,98 @@ module brivel_gpe_tb;
 
   // --------------------------------------------------------------------------
 
+  // The request of a CMD_EXEC rises at the hclk edge after its address
+  // phase, where the op is sampled, and reaches the core side two core edges
+  // later. rst_n is released just before or just after the first core edge
+  // that follows the request edge, so a release that takes exactly two core
+  // edges lets the early command run and refuses the late one.
+  task automatic release_race(input bit late);
+    realtime accepted = ahb.last_request_time;
+    realtime request_edge;
+    int      response;
+    string   side     = late ? "after" : "before";
+    string   answer;
+
+    @(negedge hclk);
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(negedge hclk);
+        execute(OP_CLEAR_FLAG, response);
+      end
+      begin
+        wait (ahb.last_request_time != accepted);
+        request_edge = ahb.last_request_time + 2.0 * period_ns;
+        do @(negedge clk);
+        while ($realtime + 0.5 * period_ns < request_edge);
+        if (late) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    core_reset_seen();
+    answer = response == RESP_ERROR ? "ERROR" : "OKAY";
+    note($sformatf("CLEAR_FLAG with rst_n released %s the first core edge after its request: %s",
+                   side, answer));
+
+    if (late) begin
+      if (response != RESP_ERROR)
+        fail("CLEAR_FLAG that reached the core in its last reset cycle was answered OKAY");
+      status_expect(1'b1, 6'd0);
+      clear_flag();
+    end else if (response != RESP_OKAY) begin
+      fail("CLEAR_FLAG that reached the core in its first cycle out of reset was refused");
+    end
+    status_expect(1'b0, 6'd0);
+  endtask
+
+  task automatic run_core_reset_ports();
+    // Falls of rst_n after a falling edge of clk, in core periods
+    real offsets [8] = '{0.07, 0.19, 0.33, 0.46, 0.58, 0.71, 0.84, 0.96};
+
+    use_small_cells();
+    load_small_tables(2);
+    foreach (valid_pct[pipe]) valid_pct[pipe] = 100;
+
+    // Verdict side always ready, then held off so that every pipe holds a
+    // verdict when rst_n falls
+    for (int held = 0; held < 2; held++) begin
+      foreach (vready_pct[pipe]) vready_pct[pipe] = held ? 0 : 100;
+      foreach (offsets[index]) begin
+        write_config(6'h3F, 2'd0);
+        start_traffic(6'h3F);
+        cycles(40);
+        foreach (model[pipe])
+          if (verdict_valid[pipe] !== 1'b1 || (!held && desc_ready[pipe] !== 1'b1))
+            fail($sformatf("pipe %0d ready %b verdict valid %b before rst_n falls", pipe,
+                           desc_ready[pipe], verdict_valid[pipe]));
+        #(offsets[index] * period_ns);
+        core_reset(12);
+        core_reset_seen();
+        cycles(8);
+      end
+      if (held) note($sformatf("%0d resets with every pipe holding a verdict", $size(offsets)));
+      else      note($sformatf("%0d resets with the verdict side ready", $size(offsets)));
+    end
+
+    // Traffic again on the kept tables
+    foreach (vready_pct[pipe]) vready_pct[pipe] = 100;
+    clear_flag();
+    write_config(6'h3F, 2'd0);
+    start_traffic(6'h3F);
+    cycles(100);
+    drain(200);
+
+    // Descriptors lost in the resets leave the counts unknown
+    foreach (cell_list[index])
+      foreach (model[pipe]) model[pipe].forget_counter(cell_list[index]);
+
+    // Release edge of the core reset
+    release_race(0);
+    release_race(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+
   task automatic run_fabric_reset();
     model_cell_t old_even, old_odd, new_even, new_odd, counted_even, counted_odd;
     logic [31:0] old_word, new_word, current, target;
@@ -1318,6 +1419,64 @@ module brivel_gpe_tb;
     foreach (model[pipe]) model[pipe].forget_counter(cell_list[0]);
     read_snapshot(snapshot);
     if (snapshot !== '0) fail($sformatf("snapshot %016h after a failed COUNTER_READ", snapshot));
+  endtask
+
+  // --------------------------------------------------------------------------
+
+  // Four cycles low, released just after a rising edge of hclk
+  task automatic fabric_reset_pulse();
+    @(posedge hclk);
+    #(0.3 * period_ns);
+    hresetn = 1'b0;
+
+    // Ready and OKAY after every edge that samples the reset
+    repeat (4) begin
+      @(posedge hclk);
+      #(0.2 * period_ns);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b after an edge that samples hresetn low",
+                       ahb_hreadyout, ahb_hresp));
+    end
+    #(0.1 * period_ns);
+    hresetn = 1'b1;
+    arg_known  = 0;
+    data_known = 0;
+  endtask
+
+  function automatic void first_transfer(input string what, input int response);
+    if (ahb.last_request_edge != 2)
+      fail($sformatf("%s taken at edge %0d after hresetn rose, expected edge 2", what,
+                     ahb.last_request_edge));
+    if (response != RESP_OKAY)
+      fail($sformatf("%s in the first cycle after a fabric reset answered %0d", what, response));
+  endfunction
+
+  task automatic run_fabric_release();
+    logic [31:0] data;
+    int          response;
+
+    // CMD_DATA written and read back
+    fabric_reset_pulse();
+    ahb.write(ADDR_CMD_DATA, 32'hA500_0000, response);
+    first_transfer("CMD_DATA write", response);
+    reg_expect(ADDR_CMD_DATA, 32'hA500_0000, '1);
+
+    // ID read
+    fabric_reset_pulse();
+    ahb.read(ADDR_ID, data, response);
+    first_transfer("ID read", response);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %08h in the first cycle after a fabric reset", data));
+
+    // CLEAR_FLAG with the core reset flag set
+    core_reset(8);
+    core_reset_seen();
+    cycles(8);
+    reg_expect(ADDR_STATUS, 32'h0000_0001, 32'h0000_0001);
+    fabric_reset_pulse();
+    execute(OP_CLEAR_FLAG, response);
+    first_transfer("CLEAR_FLAG", response);
+    status_expect(1'b0, 6'd0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1785,26 +1944,65 @@ module brivel_gpe_tb;
   // Main
   // ==========================================================================
 
+  function automatic real limit_us_of(input string name);
+    case (name)
+      "workload":         return 60;
+      "readback":         return 30;
+      "core_reset":       return 40;
+      "core_reset_ports": return 20;
+      "fabric_reset":     return 30;
+      "fabric_release":   return 10;
+      "tap_reset":        return 40;
+      "bist":             return 80;
+      "bist_one_pipe":    return 120;
+      "out_of_range":     return 30;
+      "registers":        return 30;
+      "tap_basic":        return 30;
+      "shift":            return 30;
+      default:            return 0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":         run_workload();
+      "readback":         run_readback();
+      "core_reset":       run_core_reset();
+      "core_reset_ports": run_core_reset_ports();
+      "fabric_reset":     run_fabric_reset();
+      "fabric_release":   run_fabric_release();
+      "tap_reset":        run_tap_reset();
+      "bist":             run_bist();
+      "bist_one_pipe":    run_bist_one_pipe();
+      "out_of_range":     run_out_of_range();
+      "registers":        run_registers();
+      "tap_basic":        run_tap_basic();
+      "shift":            run_shift();
+      default: ;
+    endcase
+  endtask
+
+  // +test names one test, or several separated by commas that run in turn
+  // after one start-up
   initial begin
-    real limit_us;
-    void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "workload":       limit_us = 60;
-      "readback":       limit_us = 30;
-      "core_reset":     limit_us = 40;
-      "fabric_reset":   limit_us = 30;
-      "tap_reset":      limit_us = 40;
-      "bist":           limit_us = 80;
-      "bist_one_pipe":  limit_us = 120;
-      "out_of_range":   limit_us = 30;
-      "registers":      limit_us = 30;
-      "tap_basic":      limit_us = 30;
-      "shift":          limit_us = 30;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+    string tests [$];
+    string list  = "workload";
+    int    first = 0;
+    real   limit_us = 0;
+    void'($value$plusargs("test=%s", list));
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (tests[index]) begin
+      if (limit_us_of(tests[index]) == 0) begin
+        $display("BENCH FAIL unknown test %s", tests[index]);
         $finish;
       end
-    endcase
+      limit_us += limit_us_of(tests[index]);
+    end
 
     // Watchdog
     fork
@@ -1815,24 +2013,16 @@ module brivel_gpe_tb;
       end
     join_none
 
+    test_name = tests[0];
     start_up();
-    case (test_name)
-      "workload":       run_workload();
-      "readback":       run_readback();
-      "core_reset":     run_core_reset();
-      "fabric_reset":   run_fabric_reset();
-      "tap_reset":      run_tap_reset();
-      "bist":           run_bist();
-      "bist_one_pipe":  run_bist_one_pipe();
-      "out_of_range":   run_out_of_range();
-      "registers":      run_registers();
-      "tap_basic":      run_tap_basic();
-      "shift":          run_shift();
-      default: ;
-    endcase
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      run_test(test_name);
+    end
     drain(200);
     cycles(20);
 
+    test_name = list;
     errors += ahb.errors;
     if (errors == 0) begin
       $display("%0t %s: %0d verdicts checked", $realtime, test_name, received.sum());

@@ -13,7 +13,8 @@ module brivel_gpe_tb_ahb (
   output logic [31:0] hwdata,
   input  logic        hreadyout,
   input  logic        hresp,
-  input  logic [31:0] hrdata
+  input  logic [31:0] hrdata,
+  output logic        hready
 );
 
   localparam logic [1:0] TRANS_IDLE   = 2'b00;
@@ -24,7 +25,6 @@ module brivel_gpe_tb_ahb (
   localparam int RESP_ABORT = 2;
 
   int errors = 0;
-  bit busy = 0;
   bit check_idle = 1;
   int reset_settle = 0;
   realtime rise_time = 0;
@@ -32,8 +32,10 @@ module brivel_gpe_tb_ahb (
   // Cycles from the address phase to the end of the last data phase
   int last_wait_cycles = 0;
 
-  // Edge that accepted the last address phase
+  // Edge that accepted the last address phase, and its count from the
+  // release of hresetn
   realtime last_request_time = 0;
+  int      last_request_edge = 0;
 
   initial begin
     hsel   = 1'b0;
@@ -50,12 +52,27 @@ module brivel_gpe_tb_ahb (
   endfunction
 
   // ==========================================================================
+  // Bus ready
+  // ==========================================================================
+
+  // The bus gives the slave's ready only in the slave's own data phase.
+  // Otherwise the default slave answers, so an address phase placed with no
+  // data phase open is taken at the next edge whatever the slave drives.
+  logic data_phase = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn)    data_phase <= 1'b0;
+    else if (hready) data_phase <= hsel;
+  end
+
+  assign hready = data_phase ? hreadyout : 1'b1;
+
+  // ==========================================================================
   // Idle response
   // ==========================================================================
 
-  // Outside a data phase the slave owes a zero-wait OKAY to the IDLE bus.
-  // The check sleeps through a fabric reset and three cycles after it, while
-  // the slave is still held by its reset synchronizer.
+  // Outside its data phase the slave owes a zero-wait OKAY. The check
+  // sleeps through a fabric reset and three cycles after it.
   always @(posedge hclk) rise_time = $realtime;
 
   // Rising edges of hclk since hresetn rose
@@ -66,7 +83,7 @@ module brivel_gpe_tb_ahb (
   always @(negedge hclk) begin
     if (!hresetn) reset_settle = 4;
     else if (reset_settle > 0) reset_settle--;
-    else if (check_idle && !busy && (hreadyout !== 1'b1 || hresp !== 1'b0))
+    else if (check_idle && !data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail($sformatf("idle bus sees hreadyout %b hresp %b", hreadyout, hresp));
   end
 
@@ -100,9 +117,10 @@ module brivel_gpe_tb_ahb (
     reply            = RESP_ABORT;
     last_wait_cycles = 0;
 
+    // The master leaves reset at the first edge that samples hresetn high
     @(negedge hclk);
+    if (hresetn && edges_released == 0) @(negedge hclk);
     if (hresetn) begin
-      busy   = 1;
       hsel   = request_select;
       haddr  = request_address;
       htrans = request_trans;
@@ -111,25 +129,20 @@ module brivel_gpe_tb_ahb (
 
       // Address phase ends at the first rising edge with hready high
       forever begin
-        ready_now = hreadyout;
+        ready_now = hready;
         @(negedge hclk);
         if (!hresetn || ready_now === 1'b1) break;
       end
-
-      // The slave leaves reset at the second edge after hresetn rises, so
-      // the earliest edge that can take an address phase is the third.
-      if (hresetn && edges_released < 3)
-        fail($sformatf("address phase at 0x%02h taken at edge %0d after hresetn rose",
-                       request_address, edges_released));
       hsel   = 1'b0;
       htrans = TRANS_IDLE;
       hwrite = 1'b0;
       if (request_write) hwdata = request_data;
       last_request_time = rise_time;
+      last_request_edge = edges_released;
 
       // Data phase, with wait states and the two-cycle error response
       while (hresetn) begin
-        ready_now = hreadyout;
+        ready_now = hready;
         resp_now  = hresp;
         data_now  = hrdata;
         @(negedge hclk);
@@ -152,13 +165,13 @@ module brivel_gpe_tb_ahb (
         error_first = resp_now === 1'b1;
         last_wait_cycles++;
       end
-      busy = 0;
     end
     request = 0;
   end
 
   // A transfer that is not selected or not NONSEQ must be ignored with a
-  // zero-wait OKAY, which the data phase checks like any other.
+  // zero-wait OKAY. The data phase checks a selected one, and the idle
+  // check the slave's outputs behind an unselected one.
   task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
                           input logic [2:0] size, output logic [31:0] read_data,
                           output int response, input bit select = 1,

@@ -28,17 +28,22 @@ module brivel_gpe_bist_tb;
   int    expect_pipe   = -1;
   int    expect_macro  = -1;
   int    max_cycles    = BIST_CYCLES * 12 / 10;
+  bit    stopped       = 0;
   string expect_arg    = "";
   string label         = "no defect";
+  string scan          = "";
+  string readings      = "";
+  string timing        = "";
   string first_problem = "";
 
   function automatic void problem(input string message);
     if (first_problem == "")
-      first_problem = message;
+      first_problem = {scan, message};
   endfunction
 
   task automatic read_arguments();
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    stopped = $test$plusargs("stopped");
     if ($value$plusargs("defect_pipe=%d", defect_pipe) !=
         $value$plusargs("defect_macro=%d", defect_macro) ||
         defect_pipe >= PIPES || defect_macro >= MACROS) begin
@@ -71,28 +76,27 @@ module brivel_gpe_bist_tb;
   endtask
 
   // ==========================================================================
-  // Pass
+  // Passes
   // ==========================================================================
 
-  initial begin
+  // A pipe is judged at the first read whose done bit is 1
+  task automatic poll_pass();
     logic [35:0] status;
+    bit          judged [PIPES];
     bit          done;
-    int          start;
+    int          start = cycles;
 
-    read_arguments();
-    start_up();
-    if (defect_pipe >= 0)
-      inject(defect_pipe, defect_macro);
-
-    // Started through TEST_CTRL on every pipe, then BIST_STATUS polled
-    test_ctrl(1'b0, 1'b1, 6'h3F);
-    start = cycles;
+    foreach (judged[pipe]) judged[pipe] = 0;
     do begin
       bist_status(status);
       done = 1;
-      for (int pipe = 0; pipe < PIPES; pipe++)
-        if (status[6 * pipe] !== 1'b1)
-          done = 0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (status[6 * pipe] === 1'b1 && !judged[pipe]) begin
+          check_field(pipe, status[6 * pipe +: 6]);
+          judged[pipe] = 1;
+        end
+        done &= judged[pipe];
+      end
     end while (!done && cycles - start < max_cycles);
 
     if (!done) begin
@@ -100,13 +104,62 @@ module brivel_gpe_bist_tb;
                status, cycles - start);
       $finish;
     end
+    readings = $sformatf("BIST_STATUS %09h", status);
+    timing   = $sformatf("six pipes done within %0d cycles, ", cycles - start);
+  endtask
+
+  // TCK stays high in Run-Test/Idle until the pass is over, so the capture
+  // of the first scan is the third rising edge that the status synchronizer
+  // sees after done rose. That scan may read done as 0, and a done read as 1
+  // must come with the result. The second scan must read the result.
+  task automatic stopped_pass();
+    logic [63:0] data_out;
+    logic [35:0] first;
+    logic [35:0] second;
+    int          start = cycles;
+
+    tap_instruction(IR_STATUS);
+    tck_stopped = 1;
+    wait (cycles - start > BIST_CYCLES + 200);
+    tck_stopped = 0;
+
+    tap.dr_scan(36, '0, data_out);
+    first = data_out[35:0];
+    tap.dr_scan(36, '0, data_out);
+    second = data_out[35:0];
+
+    scan = "first scan, ";
     for (int pipe = 0; pipe < PIPES; pipe++)
-      check_field(pipe, status[6 * pipe +: 6]);
-    if (first_problem != "")
-      $display("BIST FAIL %s: %s (BIST_STATUS %09h)", label, first_problem, status);
+      if (first[6 * pipe] === 1'b1)
+        check_field(pipe, first[6 * pipe +: 6]);
+    scan = "second scan, ";
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      check_field(pipe, second[6 * pipe +: 6]);
+    readings = $sformatf("BIST_STATUS %09h in the first scan after the pass, %09h in the second",
+                         first, second);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    read_arguments();
+    start_up();
+    if (defect_pipe >= 0)
+      inject(defect_pipe, defect_macro);
+
+    // Started through TEST_CTRL on every pipe
+    test_ctrl(1'b0, 1'b1, 6'h3F);
+    if (stopped)
+      stopped_pass();
     else
-      $display("BIST pass %s: six pipes done within %0d cycles, BIST_STATUS %09h", label,
-               cycles - start, status);
+      poll_pass();
+
+    if (first_problem != "")
+      $display("BIST FAIL %s: %s (%s)", label, first_problem, readings);
+    else
+      $display("BIST pass %s: %s%s", label, timing, readings);
     $finish;
   end
 

@@ -18,13 +18,21 @@
   logic rst_n   = 1'b0;
   logic hresetn = 1'b0;
   logic trst_n  = 1'b0;
+  bit   tck_stopped = 0;
 
-  // TCK and the fabric clock start off the core edges
+  // TCK and the fabric clock start off the core edges. tck_stopped holds TCK
+  // high from its next rising edge, and TCK resumes in the same phase.
   initial begin
     fork
       begin #0.31; forever #0.5 clk = ~clk; end
       begin #0.54; forever #1.0 hclk = ~hclk; end
-      begin #7.43; forever #20.0 tck = ~tck; end
+      begin
+        #7.43;
+        forever begin
+          #20.0;
+          if (!tck_stopped || !tck) tck = ~tck;
+        end
+      end
     join_none
   end
 
@@ -94,12 +102,17 @@
   // Start-up and TAP access
   // ==========================================================================
 
-  // Every reset is held for more than four cycles of its own clock
+  // Every reset is held for more than four cycles of its own clock. trst_n
+  // is low from time zero and never falls, so TEST_CTRL, and with it the
+  // clock mux selects, is cleared only at the first rising edge of TCK
+  // (27.43 ns). hresetn is released after that, and rst_n after hresetn, so
+  // that the core leaves reset with the command request known.
   task automatic start_up();
-    #30.0;
+    #40.0;
     hresetn = 1'b1;
+    #10.0;
     rst_n   = 1'b1;
-    #60.0;
+    #50.0;
     trst_n  = 1'b1;
     tap.reset_by_tms();
   endtask
