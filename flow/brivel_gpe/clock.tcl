@@ -63,8 +63,11 @@ set slew_margin_pct 30
 # the corridor and the turn buffers at the channels' mouths (run 15), three
 # rounds at a flat adjustment of 0.25 left 4,198 and a WNS of -304 ps at
 # SS; with M2 and M3 reduced to 0.4 and 0.6 of their tracks, which moves
-# long nets up, thirty rounds ended without overflow in 4 minutes.
-set global_route_adjustments {M2 0.6 M3 0.4 M4-M7 0.25}
+# long nets up, thirty rounds ended without overflow in 4 minutes. M2 keeps
+# half its tracks for the west descriptor pins: in run 28, with about 3,250
+# hold buffers within 20 um of them, 0.4 left 46 gcells overflowed there
+# after thirty rounds, and the reroute after repair stopped (GRT-0232).
+set global_route_adjustments {M2 0.5 M3 0.4 M4-M7 0.25}
 set global_route_options {-allow_congestion -congestion_iterations 30}
 
 # The setup repair there keeps every buffer: in run 16 its first buffer
