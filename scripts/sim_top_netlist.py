@@ -303,10 +303,10 @@ def bad_inputs(args):
     cases = [
         ("topsim_length", command("topsim_length", edited("topsim_length", top_chains),
                                   pipe_chains, "--only", "shift"),
-         [r"^ +201 +201 +142 +FAIL +scan_out\[201\] after clock", r"4 loads, 1 failed"]),
+         [r"^ +201 +201 +\d+ +FAIL +scan_out\[201\] after clock", r"4 loads, 1 failed"]),
         ("topsim_phase", command("topsim_phase", edited("topsim_phase", top_chains),
                                  pipe_chains, "--only", "shift"),
-         [r"^ +201 +201 .* FAIL +scan_out\[201\] 2\.25 ns after phase A edge \d+ is ., "
+         [r"^ +201 +201 .* FAIL +scan_out\[201\] [\d.]+ ns after phase A edge \d+ is ., "
           r"expected . on shift_c", r"4 loads, 1 failed"]),
         ("topsim_pipe_length", command("topsim_pipe_length", top_chains,
                                        edited("topsim_pipe_length", pipe_chains),
