@@ -214,8 +214,33 @@ if {$eco_step eq "route"} {
   # the global route stage.
   global_route -verbose {*}$global_route_options \
     -congestion_report_file $build/reports/5_5_cell_eco.congestion.rpt
-  detailed_route -output_drc $build/reports/5_5_cell_eco.drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
+  # The router can stop (DRT-1231) on a pin that has no access point, on a
+  # net whose wire was kept: in run 28 on the scan enable pin of
+  # u_verdict_slice0.entry1_q[16], with no new cell beside it. Such a net
+  # loses its wire, and the route runs again.
+  set log_file $build/logs/5_5_cell_eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/5_5_cell_eco.drc.rpt \
+                   -droute_end_iter $route_iterations -verbose 1} message]} break
+    flush stdout
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set pin [lindex $pins end]
+    if {$attempt > 3 || $pin eq ""} {
+      error "cell_eco.tcl: detailed route failed: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "cell_eco.tcl: detailed route failed on $pin, which names no instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco route: $pin has no access point, wire of [$net getName] taken out, route $attempt failed"
+  }
 
   # Every net with two pins or more has a wire again
   set unrouted {}
