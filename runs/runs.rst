@@ -74,13 +74,19 @@ Run  Level       Stage reached               Commit   WNS (ps)     TNS (ps)   Ho
 26   brivel_gpe  sign-off, whole run         ebd9dad  -46.7 (SO)   -206 (SO)  -3.7 SO   n/a       0      3,640
 27   brivel_gpe  cell ECO rules, routed      81068e4  n/a          n/a        n/a       n/a       0      3,731
 27   brivel_gpe  sign-off, whole run         81068e4  -28.3 (SO)   -158 (SO)  -3.3 SO   n/a       0      3,731
+28   brivel_gpe  placement, repaired RTL     613cc3c  +0.3         0          n/a       n/a       n/a    n/a
+28   brivel_gpe  clock tree                  2c27b3e  -44.5        -301       n/a       n/a       n/a    n/a
+28   brivel_gpe  global route, M2 at 0.5     2c27b3e  -317.1       -14,350    n/a       0         n/a    n/a
+28   brivel_gpe  detailed route              2c27b3e  n/a          n/a        n/a       0         0      n/a
+28   brivel_gpe  timing ECO, targets in ps   2c27b3e  -141.8       -479       +1.2      n/a       0      n/a
+28   brivel_gpe  cell ECO, route stopped     720f30d  n/a          n/a        n/a       n/a       n/a    n/a
 ===  ==========  ==========================  =======  ===========  =========  ========  ========  =====  ============
 
 Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21, 24, 25, 26 and
 27 give sign-off's own figures (SO), with hold in capture mode in run 09. The
-first row of run 25 and the timing ECO row of run 26 give the timing ECO
-stage's own figures, the worst of SS, FF and TT; their hold there is
--13.4 ps and -7.1 ps. Run 26's clock tree and global route rows give the
+first row of run 25 and the timing ECO rows of runs 26 and 28 give the
+timing ECO stage's own figures, the worst of SS, FF and TT; their hold
+there is -13.4 ps, -7.1 ps and +1.2 ps. Run 26's clock tree and global route rows give the
 tree stage's and the global route stage's reports; its cell area after
 the cell ECO is ``check_final.tcl``'s, as is run 27's. Run 10's flow
 differs from ``ab9e4c3`` in the chain-end choice and the SRAM clock

@@ -21,29 +21,28 @@ and hold cells in yellow, other cells and fillers in grey.
 run 23 (commit `3750a46`) gives `SIGNOFF PASS gpe_pipe` with 28 checks
 passed: setup +9.4 ps at SS, hold +1.6 ps at FF, slew, clocks, DRC, LVS,
 routing and IR drop (VDD 0.388%, VSS 0.342%) pass, and so do the own
-checks on its final netlist. The top of run 26 was built again from its
-floorplan on that partition (flow of `ebd9dad`). Run 27 ran its cell ECO
-stage again with mended rules (`81068e4`): hold buffers leave a failing
-path one by one, every long turn net gets a halfway buffer, three
-registers that launch partition-pin misses take their clock one tree
-level earlier, and the hold work reads the partitions' clock-to-output
-arcs as flat timing does. Its whole sign-off run (`--record`) reads
-`SIGNOFF FAIL brivel_gpe` with 27 checks passed. DRC, LVS, routing,
-equivalence, crossings, clocks (port register skew 48.6 ps, limit 50),
-the grid, power (576.6 mW), IR drop (VDD 1.72%, VSS 1.82%), levels and
-goals pass. Electrical failed only on run 26's pending row, since every
-slew and load item now passes (run 26: 7 slew pins); the row is gone,
-and `--only electrical` in its own folder then passes, 25 of 25 items.
-Slack stays open:
-setup -28.3 ps at SS on 20 endpoints in the verdict and descriptor
-slices (run 26: -46.7 ps on 17; every one of run 26's misses is met),
-and hold -3.3 ps at FF on one slice register (run 26: -3.7 ps). The own
-checks on run 27 fail on hold buffers (11.0% of cell area, limit 10%)
-and flat timing, whose misses without the top's port paths are within
-6 ps; the top's shift IR drop was not run again (3.06% and 3.27% on
-run 24's grid, which run 27 keeps). `signoff/pending` lists every open
-item with its figure, and `runs/23_pipe_route_blockage.rst` and
-`runs/27_top_cell_eco_rules.rst` give the runs.
+checks on its final netlist. Run 28 built the partition again from
+synthesis at run 23's thread count. `check_final.tcl` reads run 23's
+figures exactly and the netlist simulation passes; its sign-off was not
+run again. The top RTL was repaired in `613cc3c`: the fabric registers
+take `hresetn` as AHB-Lite gives it, `rst_n` clears the core reset
+synchronizer at once, and BIST_STATUS shows done only with its result.
+The ECO stages' slack targets now act in ps. Run 28 laid the top out
+again from synthesis on that RTL, with M2 at half its tracks in global
+routing. It reached the timing ECO,
+routed with no violation and at -141.8 ps setup on the stage's own
+extraction. The cell ECO's route stopped on a pin without an access
+point (DRT-1231) on a net that the stage had not touched. The stage now
+takes such a net's wire out and routes again (`720f30d`). In its rerun
+the same pin failed, the stage took that net's wire out and began the
+second route, which had not finished when this run ended. Run 28 has
+therefore no final top database, and no sign-off run or own check of
+the final top was made.
+Run 27's whole sign-off (`SIGNOFF FAIL`, 27 checks passed, setup
+-28.3 ps and hold -3.3 ps open) judged the top before the repairs and
+stands for no figure of run 28. `signoff/pending` lists every open item
+with its figure, and `runs/23_pipe_route_blockage.rst` and
+`runs/28_top_reset_repairs.rst` give the runs.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -76,28 +75,28 @@ power of the specification, are estimates.
 | Partition hold, sign-off | not negative | +1.6 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 23 |
 | Partition port register skew | within 50 ps of the mean | 31.3 ps at SS | run 23 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.5%, top 16.9% (4,579 of 27,116 cells; run 26: 17.4%) | `check_final.tcl`, runs 23 and 27 |
-| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top fails at 11.0% (5,642 buffers, 411.3 of 3,731 um2; run 26: 10.6%) (estimates) | `check_final.tcl`, runs 23 and 27 |
+| SLVT share | at most 32% of cells | partition 0.5%; top 16.9% (4,500 of 26,616 cells) on run 28's timing ECO database, before the cell ECO | `check_final.tcl`, runs 23 and 28 |
+| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top fails at 11.2% (5,649 buffers, 412.0 of 3,672 um2) on run 28's timing ECO database, before the cell ECO (estimates) | `check_final.tcl`, runs 23 and 28 |
 | Partition DRC, LVS, routing, equivalence | clean | pass; no router marker (run 22: 3) | run 23 |
 | Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed | run 23, `3750a46` |
 | Static IR drop, partition, workload | 0.4% | VDD 0.388% (2.71 mV), VSS 0.342% (estimates) | run 23 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
-| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy core_clk 251.9 ps at SS and 93.3 ps at FF (shift generator's falling-edge register latest), in shift shift_a 100.6, shift_b 76.1, shift_c 76.4 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 27 |
+| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy on run 27, before the RTL repairs, core_clk 251.9 ps at SS and 93.3 ps at FF, in shift shift_a 100.6, shift_b 76.1, shift_c 76.4 ps at SS, all within 100 ps at FF (estimates); not run on run 28 | `flat_timing.tcl`, run 27 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
-| Static IR drop, top | 2.0% | sign-off at the workload: VDD 1.72%, VSS 1.82% (run 27; runs 25 and 26 the same); own shift run (run 24, not run again on runs 25 to 27, which keep its grid): VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates) | sign-off, run 27; `ir_shift.tcl`, run 24 |
-| Top setup and hold in the flow | | run 26: placed +0.3 ps; tree stage -69.9 ps; global route -395.2 ps, hold -70.3 ps at FF (run 24: -203.4 ps, +5.0 ps); timing ECO from -499.6 ps to -194.7 ps (hold -7.1 ps), worst of SS, FF and TT; the cell ECO then took 73 hold buffers out; run 27's cell ECO on the same database took 77 out and added 719 slew and 361 hold buffers (estimates) | runs 26 and 27, `ebd9dad`, `81068e4` |
-| Top clock balance, phases and partitions | | after the timing ECO's pads, taps and partition pins from 959.1 to 1,009.4 ps of mean late arrival at SS (median 971.1 ps; before: 864.6 to 1,009.4 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 26, `ebd9dad` |
-| Top sign-off, every check | SIGNOFF PASS | not signed off: `SIGNOFF FAIL`, 27 checks pass (clocks, DRC, LVS, routing, equivalence, crossings, grid, power, IR, levels among them); electrical failed only on run 26's stale pending row, now removed; slack (setup -28.3 ps at SS on 20 endpoints, hold -3.3 ps at FF on 1) is open | run 27, `81068e4` |
+| Static IR drop, top | 2.0% | sign-off at the workload on run 27, before the RTL repairs: VDD 1.72%, VSS 1.82%; own shift run on run 24: VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates); neither run on run 28, which keeps run 24's grid | sign-off, run 27; `ir_shift.tcl`, run 24 |
+| Top setup and hold in the flow | | run 28: placed +0.3 ps; tree stage -44.5 ps; global route -244.4 ps before its repair and -317.1 ps after; timing ECO from -414.7 ps (TNS -46,520 ps) to -141.8 ps (TNS -479 ps), hold +1.2 ps, worst of SS, FF and TT; the cell ECO then took 30 hold buffers out and added 704 slew and 245 hold buffers (estimates) | run 28, `2c27b3e` |
+| Top clock balance, phases and partitions | | before the timing ECO's pads, taps and partition pins from 860.5 to 1,009.8 ps of mean late arrival at SS; after its first round from 947.9 ps (median 964.4 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 28 |
+| Top sign-off, every check | SIGNOFF PASS | not run on run 28; run 27, before the RTL repairs, read `SIGNOFF FAIL` with 27 checks passed and slack open | run 27, `81068e4` |
 | Partition die | at most 25,862.4 um2 (goal from RTL freeze) | 25,862.35 um2 | run 13 |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
-| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 27 |
+| Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 28 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Top shift through the TAP, top BIST | every chain, every pipe | 208 chains, and BIST of six pipes clean and with one defect, pass on the final top and partition netlists (589 s) | `sim_top_netlist.py`, run 27 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | fails: func setup -9.2 ps at SS (2 endpoints, into `scan_out[198]`), func hold -22.3 ps at SS (53, from `scan_in[123]`) and -18.3 ps at FF (104, from `pipe1_desc_data[101]`), all at top ports (run 26: setup -67.5 ps, hold -31.4 ps at SS); without the port paths, setup -4.7 ps and hold -5.8 ps at SS, met at FF (a probe, not the script); shift and capture setup and hold met; spreads in the clock skew row (estimates) | `flat_timing.tcl`, run 27 |
-| Top routing, antenna | clean | 0 router violations after the cell ECO's route; sign-off's routing check passes | run 27 |
-| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | hold buffers fail at 11.0%; SLVT 16.9%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 27 |
-| Coverage, lines and branches | at least 90% | partition 99.1% and 99.3%; top 99.5% and 99.0% | `signoff run --only lock,design,bench,mutants,coverage` on the frozen RTL (CI dry run of `97e0d39`) |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 100%; survivors analysed in the specification, section 14.3 | run 20 |
+| Top shift through the TAP, top BIST | every chain, every pipe | on run 28's placed top with the final partition netlists: 208 chains, BIST of six pipes clean, with one defect, and with one defect read once after the pass with TCK stopped, pass (1,100 s); not run on a final top | `sim_top_netlist.py`, run 28 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | run 27, before the RTL repairs: fails on top port paths (func setup -9.2 ps at SS, hold -22.3 ps at SS and -18.3 ps at FF), met without them within 6 ps (a probe); not run on run 28 (estimates) | `flat_timing.tcl`, run 27 |
+| Top routing, antenna | clean | run 28's detailed route ended with no violation (3,145 s); the cell ECO's route stopped with DRT-1231 and its rerun did not finish | run 28 |
+| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | on run 28's timing ECO database, before the cell ECO: hold buffers fail at 11.2%; SLVT 16.9%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 28 |
+| Coverage, lines and branches | at least 90% | partition 99.1% and 99.3% (frozen RTL, `97e0d39`); top 99.5% and 99.0% (610 of 613 lines, 312 of 315 branches) | `signoff run --only lock,design,bench,mutants,coverage`, CI dry run of `892b131` |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 100% (run 20); top 93% and 90% (28 of 30, 18 of 20; CI dry run of `892b131`); survivors analysed in the specification, section 14.3 | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -171,7 +170,19 @@ Closed:
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
 - The top's clock-domain crossings, listed in `signoff/brivel_gpe.toml`
-  (crossings pass on runs 24 to 27).
+  (crossings pass on runs 24 to 27; not run on run 28, whose reset
+  synchronizer now clears asynchronously).
+- The top's reset and BIST status repairs (`613cc3c`), each with a test
+  that fails on the RTL before it: a transfer placed at the first `hclk`
+  edge after a fabric reset (`fabric_release`), descriptor ready and
+  verdict valid low from the first core edge after `rst_n` falls and the
+  release two edges after it rises (`core_reset_ports`), and one
+  BIST_STATUS read after a pass waited out with TCK stopped (the netlist
+  BIST simulation). The documents state the reset levels, the TAP reset
+  at power-up, BIST entry waiting on the descriptor slice, and the edges
+  and values that they had left open.
+- The ECO stages' slack targets act in ps (`613cc3c`); they had acted as
+  0 ps.
 - RTL freeze (tag `rtl-freeze`) and the partition die goal.
 - Own scripts, each seen to fail on its bad inputs: `check_floorplan.tcl`
   and `check_final.tcl` (utilization, hold buffers, SLVT, chains,
@@ -187,26 +198,28 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Top (run 27), from sign-off and the own checks:
-  - Setup -28.3 ps at SS in func and bist on 20 endpoints, -157.9 ps in
-    all, every one in verdict slices 2 and 0 or descriptor slices 2, 3
-    and 5; 13 of them are within 5 ps. The worst,
-    `u_pipe2/verdict_data[26]` into `u_verdict_slice2.entry0_q[26]`,
-    crosses the corridor on wire buffers with up to 140 ps a hop. The
-    cell ECO's detailed route seems to take up every net again (its first
-    pass takes as long as a whole route's), so paths that it does not
-    touch can change; whether these did was not checked against run 26
-    net by net. A scratch trial of the timing ECO's Vt swaps on run 27's database (not a stage of the
-    flow) took the stage's own extraction from -28.3 to -5.6 ps with 43
-    swaps; the same database then read -11.3 ps in sta with the flat
-    extraction, on a descriptor input path that is all SLVT hold
-    buffers.
-  - Hold -3.3 ps at FF in func and bist on one endpoint,
-    `pipe1_desc_data[101]` into `u_desc_slice1.entry1_q[101]`.
-  - Hold buffers 11.0% of cell area (`check_final.tcl`, limit 10%; run
-    26: 10.6%). 341 of the cell ECO's 361 new hold buffers sit at
-    `u_cmd_core`'s response registers, for the hold that flat timing
-    finds and the partition's views hide (below).
+- Top (run 28):
+  - The cell ECO's route, and with it the final database, GDS and
+    views of the top: the route stopped in its second pass with DRT-1231
+    on the scan enable pin of `u_verdict_slice0.entry1_q[16]`. The stage
+    now takes the wire of such a pin's net out and routes again
+    (`720f30d`). On its rerun the retry took the wire of
+    `scan_enable_tree_net_0_108` out and started the second route, which
+    was stopped unfinished when this run ended. Whether it completes, or
+    meets another such pin, is not known.
+  - Setup on the flow's own extraction: -141.8 ps at SS after the timing
+    ECO (TNS -478.9 ps), 23 endpoints short of its 5 ps target; the cell
+    ECO takes hold buffers off 35 slice endpoints short of 10 ps from
+    there. `pipe5_desc_ready` was 3.3 ps short with no room for a later
+    clock.
+  - Hold buffers 11.2% of cell area on the timing ECO's database
+    (`check_final.tcl`, limit 10%), before the cell ECO adds 245 and takes
+    30 out.
+  - No sign-off run and no own check on the final top besides those
+    above were made on run 28: sign-off, flat timing, the final netlist
+    simulation, the four-state reset simulation of the final netlists
+    and the shift IR run are still to run.
+- Found on run 27, before the RTL repairs, and not measured again:
   - The partition's timing views carry one table for each arc, from the
     latest path (write_timing_model as installed writes no early table),
     so the top reads the partitions' clock-to-output arcs long for hold:
@@ -214,26 +227,21 @@ Open:
     arcs at SS and 1.12 to 1.29 times at FF. Sign-off times the top by
     the views as given and does not see it. The cell ECO's hold work
     therefore derates the partitions' early cell delays to 0.73.
-  - Through the hierarchy (`flat_timing.tcl`): func setup -9.2 ps at SS
-    into `scan_out[198]`, func hold -22.3 ps at SS and -18.3 ps at FF,
-    all on top ports. The constraints count the top's port delays from a
-    reference register that they pick from every register of the clock;
-    flat, that takes in the partitions' registers. For
-    `pipe1_desc_data[101]` at FF the flat reference was clocked 15 ps
-    earlier than sign-off's, and the path reads -18.3 ps flat and -3.3 ps
-    at sign-off. The script does not correct for this, a weakness found
-    by probe. Without the port paths (a probe, not the script): setup -4.7
-    ps and hold -5.8 ps at SS (4 endpoints, the partitions' `rsp_data`
-    into `u_cmd_core`), met at FF. core_clk spreads 251.9 ps at SS (the
-    shift generator's registers latest), and shift_a 100.6 ps.
-  - Port register skew is 48.6 ps at SS against the 50 ps limit. At FF
-    `pipe2_desc_ready`, behind the cell ECO's clock pin buffer, is the
-    latest port register (46.9 ps); that rule does not weigh the limit.
-  - The own shift IR run of the top reads VDD 3.06% and VSS 3.27% against
-    2.0% on run 24, both at wire buffers in the channel between `u_pipe3`
-    and `u_pipe4`. It was not run on runs 25 to 27, whose grid is run
-    24's and which have more cells in the channels; it needs about 18 GB
-    and cannot share the machine with a top sign-off run or route.
+  - The constraints count the top's port delays from a reference register
+    that they pick from every register of the clock; flat, that takes in
+    the partitions' registers. For `pipe1_desc_data[101]` at FF the flat
+    reference was clocked 15 ps earlier than sign-off's, and the path read
+    -18.3 ps flat and -3.3 ps at sign-off. `flat_timing.tcl` does not
+    correct for this, a weakness found by probe.
+  - The cell ECO's clock pin buffer rule does not weigh the port register
+    skew limit (run 27: 48.6 ps at SS against 50 ps).
+  - The own shift IR run of the top read VDD 3.06% and VSS 3.27% against
+    2.0% on run 24, at wire buffers in the channel between `u_pipe3` and
+    `u_pipe4`. It needs about 18 GB and cannot share the machine with a
+    top sign-off run or route.
+- The cell ECO's route session takes up every net again (its first pass
+  takes as long as a whole route's), so paths that it does not touch can
+  change. This was seen in the pass times, not checked net by net.
 
 ## Using the repository
 
