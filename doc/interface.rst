@@ -427,7 +427,9 @@ TEST_CTRL is updated at Update-DR and cleared by a TAP reset. BIST runs on
 the pipes whose mask bit is set while bist_mode is 1. A pipe's done bit in
 BIST_STATUS is loaded at the TCK edge that loads its fail and fail_macro
 bits, so a capture that reads done as 1 also reads the result of the
-pass.
+pass. That edge is the third rising edge of ``tck`` after the partition's
+``bist_done`` rises, so a capture within the first three edges of a
+stopped ``tck`` reads done as 0 and the next scan reads the result.
 
 4.4 Clocks and modes
 --------------------
