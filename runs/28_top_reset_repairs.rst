@@ -107,8 +107,10 @@ Nothing was judged on a final top: no sign-off run, and none of
 ``check_final.tcl``, ``sim_top_netlist.py``, ``sim_reset.sh``,
 ``flat_timing.tcl`` or ``ir_shift.tcl`` on it. Run 27's sign-off and
 own checks judged the top before the repairs and stand for no figure of
-this run. No picture of run 28's top was drawn; the committed placement
-picture is run 24's.
+this run. ``runs/brivel_gpe_placed.png`` is run 28's placed top, drawn
+by ``make top-image`` from its placement database (partitions in blue,
+the process monitor keep-out in red, cells in grey); no picture of the
+routed top was drawn.
 
 What was run on run 28's databases:
 
