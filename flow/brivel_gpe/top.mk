@@ -143,8 +143,20 @@ $(TOP_BUILD)/5_5_cell_eco.odb: $(TOP_BUILD)/cell_eco.key
 	$(call top_run,5_5_cell_eco_shift,$(TOP_ENV) ECO_STEP=shift $(OPENROAD) flow/brivel_gpe/cell_eco.tcl)
 	$(call top_run,5_5_cell_eco,$(TOP_ENV) ECO_STEP=route $(OPENROAD) flow/brivel_gpe/cell_eco.tcl)
 
+# The cell ECO's leftover violations, routed again in a session of their
+# own (route_repair.tcl); without any, the database passes through
+$(TOP_BUILD)/reports/5_5_cell_eco.drc.rpt: $(TOP_BUILD)/5_5_cell_eco.odb ;
+
+$(TOP_BUILD)/route_repair.key: $(TOP_BUILD)/5_5_cell_eco.odb $(TOP_BUILD)/reports/5_5_cell_eco.drc.rpt \
+                               flow/brivel_gpe/route_repair.tcl flow/brivel_gpe/clock.tcl flow/lib/top.tcl \
+                               $(TOP_SETUP) FORCE
+	$(call stage_key,)
+
+$(TOP_BUILD)/5_6_route_repair.odb: $(TOP_BUILD)/route_repair.key
+	$(call top_run,5_6_route_repair,$(TOP_ENV) $(OPENROAD) flow/brivel_gpe/route_repair.tcl)
+
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
-top-route: $(TOP_BUILD)/5_5_cell_eco.odb
+top-route: $(TOP_BUILD)/5_6_route_repair.odb
 
 # ============================================================================
 # Final database and GDS
@@ -153,11 +165,11 @@ top-route: $(TOP_BUILD)/5_5_cell_eco.odb
 # The partitions' GDS comes from their own final stage
 TOP_BLOCK_GDS ?= build/gpe_pipe/final/gpe_pipe.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_5_cell_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_6_route_repair.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
 	$(call stage_key,)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.key
-	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_5_cell_eco $(OPENROAD) flow/lib/final.tcl)
+	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_6_route_repair $(OPENROAD) flow/lib/final.tcl)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS) flow/lib/gds.sh flow/lib/merge_gds.py
 	$(call top_run,6_gds,bash flow/lib/gds.sh brivel_gpe $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds \
