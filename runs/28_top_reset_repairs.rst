@@ -12,7 +12,9 @@ stages' slack targets now reach ``find_timing_paths`` in ps. The build
 folder was empty, so the partition was built again from synthesis with
 ``make THREADS=6 final publish views build/gpe_pipe/synth/gpe_pipe.v``,
 run 23's thread count, and the top from synthesis with ``make THREADS=10
-top-publish`` on the flow of ``2c27b3e``. Figures that touch the SRAMs
+top-publish`` on the flow of ``2c27b3e``. The cell ECO ran on the flow of
+``720f30d`` and the route repair and final stages on that of
+``3e1fc63``. Figures that touch the SRAMs
 rest on their typical-only views and the specification's SRAM power, so
 they are estimates.
 
@@ -55,7 +57,8 @@ database reads as run 23's in ``check_final.tcl`` (2,681 hold buffers,
 41 s. Its sign-off was not run again.
 
 The top, from each stage's report (setup at SS in func, the flow's own
-timing on placement estimates or global routes):
+timing on placement estimates or global routes), and the sign-off's
+worst slacks:
 
 ==================================  ===========  ===========  ============
 Stage                               run 26       run 28       Note
@@ -67,6 +70,10 @@ global route, after repair          -395.2 ps    -317.1 ps    1,966 s
 detailed route                      0 markers    0 markers    3,145 s
 timing ECO, start                   -499.6 ps    -414.7 ps    own extraction
 timing ECO, end                     -194.7 ps    -141.8 ps    hold +1.2 ps
+cell ECO, route                     0 markers    201 markers  4,134 s
+route repair                        n/a          0 markers    2,085 s
+sign-off, setup at SS               -46.7 ps     -22.6 ps     8 endpoints
+sign-off, hold                      -3.7 ps      +4.1 ps      FF
 ==================================  ===========  ===========  ============
 
 The timing ECO's pads took the taps and partition pins, which lay from
@@ -94,48 +101,162 @@ scan enable pin of ``u_verdict_slice0.entry1_q[16]``, on
 ``scan_enable_tree_net_0_108``, had no access point. The stage had kept
 that net's wire, and no new cell stands beside the flop. The session now
 reads such a pin from its log, takes its net's wire out and routes again
-(``720f30d``). In the stage's rerun the first route stopped on the same
-pin after the same passes (6,932 violations after the first, 204 after
-the second), the session took the wire of ``scan_enable_tree_net_0_108``
-out and began the second route. That route had not finished when this
-run ended and was stopped, so run 28 has no final top database.
+(``720f30d``). With the build folder kept, ``make THREADS=10
+top-publish`` ran the cell ECO again, and it gave the same figures as
+above. The first route stopped on the same pin after the same passes
+(7,098 violations after the first, 204 after the second). The second
+route, with that net's wire taken out, ended its 30 passes with 201
+violations, unchanged from the fifth pass on (4,134 s for the route
+session). Of them, 124 lay in a strip 25 um wide at the west descriptor
+pins (x 0 to 25 um, y 260 to 300 um), where 4,264 cells stand and none is
+new, and 44 among the 237 new hold buffers between x 370 and 580 um
+near the south edge of the core (y 50 to 80 um).
+The report counted 79 shorts, 57 metal spacing, 44 end-of-line keep-out
+and 21 cut and end-of-line spacing violations.
 
-Not run
-=======
+A new stage, ``5_6_route_repair`` (``flow/brivel_gpe/route_repair.tcl``,
+``3e1fc63``), reads the cell ECO's report, takes out the wires of every
+signal net that it names (142), and runs the global route and a
+detailed route in a session of its own. The global route routed those
+142 nets alone, without overflow. It ended with no violation
+after four passes (1,110, 189, 126 and 0). Its detailed route took
+2,085 s at ten threads.
+The final stage reads its database.
 
-Nothing was judged on a final top: no sign-off run, and none of
-``check_final.tcl``, ``sim_top_netlist.py``, ``sim_reset.sh``,
-``flat_timing.tcl`` or ``ir_shift.tcl`` on it. Run 27's sign-off and
-own checks judged the top before the repairs and stand for no figure of
-this run. ``runs/brivel_gpe_placed.png`` is run 28's placed top, drawn
-by ``make top-image`` from its placement database (partitions in blue,
-the process monitor keep-out in red, cells in grey); no picture of the
-routed top was drawn.
+Sign-off
+========
 
-What was run on run 28's databases:
+The partition's sign-off was run again on its rebuilt database
+(``signoff run signoff/gpe_pipe.toml -j 4 --record``, 889 s). It gives
+``SIGNOFF PASS gpe_pipe`` with 28 checks passed, and every recorded
+figure equals run 23's (setup +9.4 ps, hold +1.6 ps).
+
+The top's whole sign-off (``signoff run signoff/brivel_gpe.toml -j 8
+--record``, 10,931 s) on the final database of ``3e1fc63``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 96 s
+   PASS  structure    7 of 7 items passed, 100 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  rtl          6 of 6 items passed, 118 s
+   PASS  bench        17 of 17 items passed, 124 s
+   PASS  coverage     3 of 3 items passed, 132 s
+   PASS  gatesim      24 of 24 items passed, 197 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  mutants      2 of 2 items passed, 321 s
+   PASS  grid         7 of 7 items passed, 1250 s
+   PASS  placement    4 of 4 items passed, 1320 s
+   PASS  macros       7 of 7 items passed, 1334 s
+   PASS  lvs          7 of 7 items passed, 3599 s
+   FAIL  crossings    12 of 15 items passed, 4978 s
+   PASS  power        5 of 5 items passed, 5482 s
+   PASS  drc          3 of 3 items passed, 5573 s
+   PASS  parasitics   3 of 3 items passed, 6668 s
+   FAIL  electrical   13 of 25 items passed, 6669 s
+   OPEN  slack        70 of 72 items passed, 6670 s
+   PASS  corners      17 of 17 items passed, 6670 s
+   PASS  ir           2 of 2 items passed, 7489 s
+   PASS  clocks       56 of 56 items passed, 8750 s
+   PASS  constrained  33 of 33 items passed, 8751 s
+   PASS  exceptions   3 of 3 items passed, 8751 s
+   PASS  sdc          40 of 40 items passed, 8754 s
+   PASS  routing      6 of 6 items passed, 10931 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL brivel_gpe (not signed off): 26 passed; failed: crossings,
+   electrical; open: slack
+
+Setup misses by 22.6 ps at SS in func and bist on 8 of 6,525 endpoints
+(53.9 ps in all). Every other mode and corner meets setup, and hold is met
+everywhere, by 4.1 ps at FF (``pipe2_desc_data[55]``):
+
+=======================================  ==========  ===============
+Worst setup endpoints at SS, func        Slack       Start
+=======================================  ==========  ===============
+``u_desc_slice5.entry0_q[55]``           -22.6 ps    ``pipe5_desc_data[55]``
+``u_desc_slice5.entry1_q[55]``           -8.6 ps     ``pipe5_desc_data[55]``
+``u_desc_slice5.entry0_q[27]``           -8.5 ps     ``pipe5_desc_data[27]``
+``u_verdict_slice2.entry0_q[17]``        -6.0 ps     ``u_pipe2``
+``u_desc_slice1.entry1_q[101]``          -4.1 ps     ``pipe1_desc_data[101]``
+=======================================  ==========  ===============
+
+Hold, clocks (port register skew 45.0 ps at SS against 50 ps), DRC,
+LVS, routing, equivalence, power (576.8 mW) and the workload IR drop
+(VDD 1.72%, VSS 1.82%) pass. The routing check ran the die in two
+tilings. Their tile reports held 21 and 7 end-of-line, corner and metal
+spacing markers, most among the new hold buffers near the south edge,
+and the check's own list of violations is empty (rules: 0 violations).
+Why the tile markers were not counted was not looked into.
+
+Two pins break the 320 ps slew limit in every mode and corner:
+``_17149_/A1`` and ``_16934_/A1`` (0.400 and 0.399 ns at SS), both on
+``net17436`` from the BUFx3 ``place17437``. That net was one of the 142
+that the route repair took up again. Its wire before the repair was not
+timed, so whether the repair lengthened it is not known.
+
+Crossings fail on three items, all in the configuration's entries, not
+in the design:
+
+* ``rst_n`` now clears ``u_core_reset_sync.sync_q`` as well as
+  ``meta_q``, and the reset entry named only ``meta_q``;
+* the chains are stitched by location, and in run 28 the fabric register
+  ``u_ahb_slave.snapshot_q[51]`` ends chain 201, where ``request_addr``
+  ended one before. The entry for fabric registers at chain ends named
+  ``ahb_hrdata`` and ``request_addr``, so the first was unlisted and the
+  second matched nothing.
+
+Both entries are mended (``b6fa9b3``). The chains' ends move with each
+stitching, so the chain-end entry must follow them. With the mended
+entries, ``signoff run --only crossings`` on the same final database
+passes 15 of 15 items in 270 s. No whole run has judged them yet.
+
+Own checks
+==========
 
 =======================================  ===============================================
 Check                                    Result
 =======================================  ===============================================
-``check_final.tcl`` on the timing ECO's  fails on hold buffers: 11.2% (5,649 buffers,
-database, before the cell ECO            412.0 of 3,672 um2); passes SLVT 16.9% (4,500
-                                         of 26,616 cells), 16 chains of 144 to 194
+``check_final.tcl``                      fails on hold buffers: 11.3% (5,864 buffers,
+                                         427.6 of 3,790 um2); passes SLVT 16.3% (4,484
+                                         of 27,535 cells), 16 chains of 144 to 194
                                          flops with each phase balanced, channels
                                          12.0 um
-``sim_top_netlist.py`` on the placed     pass in 1,100 s: 208 chains, BIST of six pipes
-top and the final partition netlists     clean, with the pipe 3 counter macro 2 defect
+``sim_top_netlist.py``                   pass in 732 s: 208 chains, BIST of six pipes
+                                         clean, with the pipe 3 counter macro 2 defect
                                          (polled), and with the pipe 1 rule stage 2
-                                         defect read once after the pass with TCK
-                                         stopped (first read done 0 on every pipe,
-                                         second read the result)
-``sim_top_netlist.py --bad`` on the      11 of 11 bad inputs fail as expected, the new
-placed top                               stopped-TCK plan with the wrong macro among
-                                         them, after the chain length and phase
-                                         patterns were loosened (``892b131``)
-``signoff run --early`` on the           lock, sdc, constrained and exceptions pass
-synthesized top                          in every mode, without the partition's views
-Function checks (CI dry run of           lock, design, bench, coverage (99.5% of
-``892b131``)                             lines, 99.0% of branches) and mutants (28 of
-                                         30, 18 of 20) pass at the top; 12 of 12
-                                         landing checks pass
+                                         defect read after the pass with TCK stopped
+``sim_reset.sh``                         pass: 6 partition and 15 top control outputs,
+                                         none unknown after reset
+``flat_timing.tcl``                      fails in func and bist: setup -29.5 ps at SS
+                                         (13 endpoints, ``u_desc_slice5.read_pointer_q``
+                                         into ``u_pipe5/u_front.desc_key[17]``), hold
+                                         -4.8 ps at SS and -11.9 ps at FF (5 endpoints,
+                                         ``u_pipe3/rsp_error`` into
+                                         ``u_cmd_core.rsp_error_q[3]``); shift and
+                                         capture meet both; no port path fails
+Clock skew (``flat_timing.tcl``)         fails: core_clk 271.1 ps at SS in func
+                                         (``u_shift_gen.shift_b_q`` latest), 169.6 ps in
+                                         shift, shift_a 100.3 ps at SS; within 100 ps
+                                         at FF
+``ir_shift.tcl``                         partition passes (VDD 0.101%, VSS 0.119%);
+                                         the top fails at VDD 4.47% (worst at
+                                         ``eco_func_slew_11324522``, x 9.3 um,
+                                         y 176.9 um); VSS not measured, the run
+                                         was stopped by the memory limit
 =======================================  ===============================================
+
+The flat hold miss at ``u_cmd_core.rsp_error_q[3]`` lies on a partition
+output, where sign-off reads the partition's clock-to-output from the
+views' late tables. Sign-off meets hold there, and flat timing misses by
+11.9 ps at FF.
+
+The bad-input targets ``flat-timing-bad``, ``ir-shift-bad``,
+``ir-shift-top-bad`` and ``gds-merge-bad`` were not run on run 28's final
+databases.
+No picture of the routed top was drawn; ``runs/brivel_gpe_placed.png``
+is run 28's placed top (``make top-image``).

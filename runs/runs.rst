@@ -79,19 +79,23 @@ Run  Level       Stage reached               Commit   WNS (ps)     TNS (ps)   Ho
 28   brivel_gpe  global route, M2 at 0.5     2c27b3e  -317.1       -14,350    n/a       0         n/a    n/a
 28   brivel_gpe  detailed route              2c27b3e  n/a          n/a        n/a       0         0      n/a
 28   brivel_gpe  timing ECO, targets in ps   2c27b3e  -141.8       -479       +1.2      n/a       0      n/a
-28   brivel_gpe  cell ECO, route stopped     720f30d  n/a          n/a        n/a       n/a       n/a    n/a
+28   gpe_pipe    sign-off, rebuilt, PASS     3e1fc63  +9.4 (SO)    0          +1.6 SO   0         0 SO   2,129
+28   brivel_gpe  cell ECO, routed            720f30d  n/a          n/a        n/a       n/a       201    n/a
+28   brivel_gpe  route repair                3e1fc63  n/a          n/a        n/a       0         0      3,790
+28   brivel_gpe  sign-off, whole run         3e1fc63  -22.6 (SO)   -54 (SO)   +4.1 SO   n/a       0      3,790
 ===  ==========  ==========================  =======  ===========  =========  ========  ========  =====  ============
 
-Rows 09, 10, 13, 17, 20, 22, 23 and the last of 18, 21, 24, 25, 26 and
-27 give sign-off's own figures (SO), with hold in capture mode in run 09. The
+Rows 09, 10, 13, 17, 20, 22, 23, the partition's and the last of 28 and the
+last of 18, 21, 24, 25, 26 and 27 give sign-off's own figures (SO), with hold in capture mode in run 09. The
 first row of run 25 and the timing ECO rows of runs 26 and 28 give the
 timing ECO stage's own figures, the worst of SS, FF and TT; their hold
 there is -13.4 ps, -7.1 ps and +1.2 ps. Run 26's clock tree and global route rows give the
 tree stage's and the global route stage's reports; its cell area after
-the cell ECO is ``check_final.tcl``'s, as is run 27's. Run 10's flow
+the cell ECO is ``check_final.tcl``'s, as are run 27's and run 28's. Run 10's flow
 differs from ``ab9e4c3`` in the chain-end choice and the SRAM clock
 buffers' place, which came after it. The other DRC figures are the
 router's own violation counts. Run 10's one marker is sign-off's routing
 check, run 18's 274 are sign-off's DRC markers, and run 20's five, run
-22's three and run 23's none are sign-off's routing check. The top's cell
+22's three, run 23's none and the partition's none in run 28 are
+sign-off's routing check. The top's cell
 area counts the top's own cells only.

@@ -22,27 +22,27 @@ run 23 (commit `3750a46`) gives `SIGNOFF PASS gpe_pipe` with 28 checks
 passed: setup +9.4 ps at SS, hold +1.6 ps at FF, slew, clocks, DRC, LVS,
 routing and IR drop (VDD 0.388%, VSS 0.342%) pass, and so do the own
 checks on its final netlist. Run 28 built the partition again from
-synthesis at run 23's thread count. `check_final.tcl` reads run 23's
-figures exactly and the netlist simulation passes; its sign-off was not
-run again. The top RTL was repaired in `613cc3c`: the fabric registers
-take `hresetn` as AHB-Lite gives it, `rst_n` clears the core reset
-synchronizer at once, and BIST_STATUS shows done only with its result.
-The ECO stages' slack targets now act in ps. Run 28 laid the top out
-again from synthesis on that RTL, with M2 at half its tracks in global
-routing. It reached the timing ECO,
-routed with no violation and at -141.8 ps setup on the stage's own
-extraction. The cell ECO's route stopped on a pin without an access
-point (DRT-1231) on a net that the stage had not touched. The stage now
-takes such a net's wire out and routes again (`720f30d`). In its rerun
-the same pin failed, the stage took that net's wire out and began the
-second route, which had not finished when this run ended. Run 28 has
-therefore no final top database, and no sign-off run or own check of
-the final top was made.
-Run 27's whole sign-off (`SIGNOFF FAIL`, 27 checks passed, setup
--28.3 ps and hold -3.3 ps open) judged the top before the repairs and
-stands for no figure of run 28. `signoff/pending` lists every open item
-with its figure, and `runs/23_pipe_route_blockage.rst` and
-`runs/28_top_reset_repairs.rst` give the runs.
+synthesis at run 23's thread count, and its sign-off on that database
+gives `SIGNOFF PASS gpe_pipe` again with the same figures. The top RTL
+was repaired in `613cc3c`: the fabric registers take `hresetn` as
+AHB-Lite gives it, `rst_n` clears the core reset synchronizer at once,
+and BIST_STATUS shows done only with its result. The ECO stages' slack
+targets now act in ps. Run 28 laid the top out again from synthesis on
+that RTL. Its final database (flow of `3e1fc63`) gives `SIGNOFF FAIL
+brivel_gpe` with 26 checks passed, failed on crossings and electrical
+and open on slack (a sign-off run of 10,931 s). Setup misses by 22.6 ps
+at SS in func and bist on 8 descriptor and verdict slice endpoints. Two
+pins on one net that the route repair routed again break the slew limit
+(0.400 ns against 0.32 ns). Crossings fail on two entries of the
+configuration that no longer matched the reset synchronizer and the
+chain ends. Hold is met in every mode and corner (+4.1 ps at FF), and
+DRC, LVS, routing, equivalence, clocks (port register skew 45.0 ps at
+SS), power, IR drop (VDD 1.72%, VSS 1.82%) and levels pass. The two
+crossing entries are mended in `b6fa9b3`,
+and crossings then pass in a run of that check alone. `signoff/pending`
+lists every open item with its figure, and
+`runs/23_pipe_route_blockage.rst` and `runs/28_top_reset_repairs.rst`
+give the runs.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
 and SRAM models are those of `9bda491`. Later RTL changes need a reason
@@ -75,26 +75,26 @@ power of the specification, are estimates.
 | Partition hold, sign-off | not negative | +1.6 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 23 |
 | Partition port register skew | within 50 ps of the mean | 31.3 ps at SS | run 23 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.5%; top 16.9% (4,500 of 26,616 cells) on run 28's timing ECO database, before the cell ECO | `check_final.tcl`, runs 23 and 28 |
-| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top fails at 11.2% (5,649 buffers, 412.0 of 3,672 um2) on run 28's timing ECO database, before the cell ECO (estimates) | `check_final.tcl`, runs 23 and 28 |
+| SLVT share | at most 32% of cells | partition 0.5%; top 16.3% (4,484 of 27,535 cells) on run 28's final top | `check_final.tcl`, runs 23 and 28 |
+| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top fails at 11.3% (5,864 buffers, 427.6 of 3,790 um2) on run 28's final top (estimates) | `check_final.tcl`, runs 23 and 28 |
 | Partition DRC, LVS, routing, equivalence | clean | pass; no router marker (run 22: 3) | run 23 |
-| Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed | run 23, `3750a46` |
+| Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed (run 23, and again on run 28's rebuilt database) | runs 23 and 28 |
 | Static IR drop, partition, workload | 0.4% | VDD 0.388% (2.71 mV), VSS 0.342% (estimates) | run 23 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
-| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through the hierarchy on run 27, before the RTL repairs, core_clk 251.9 ps at SS and 93.3 ps at FF, in shift shift_a 100.6, shift_b 76.1, shift_c 76.4 ps at SS, all within 100 ps at FF (estimates); not run on run 28 | `flat_timing.tcl`, run 27 |
+| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through run 28's final hierarchy core_clk 271.1 ps at SS in func (the shift generator's falling-edge register latest) and 70.2 ps at FF, in shift core_clk 169.6 ps and shift_a 100.3 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 28 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
-| Static IR drop, top | 2.0% | sign-off at the workload on run 27, before the RTL repairs: VDD 1.72%, VSS 1.82%; own shift run on run 24: VDD 3.06% and VSS 3.27%, both in the channel between `u_pipe3` and `u_pipe4` (estimates); neither run on run 28, which keeps run 24's grid | sign-off, run 27; `ir_shift.tcl`, run 24 |
+| Static IR drop, top | 2.0% | sign-off at the workload on run 28: VDD 1.72%, VSS 1.82%; own shift run on run 28: VDD 4.47% at a slew buffer by the west descriptor pins (VSS not measured: the run was stopped by the memory limit after VDD) (estimates) | sign-off and `ir_shift.tcl`, run 28 |
 | Top setup and hold in the flow | | run 28: placed +0.3 ps; tree stage -44.5 ps; global route -244.4 ps before its repair and -317.1 ps after; timing ECO from -414.7 ps (TNS -46,520 ps) to -141.8 ps (TNS -479 ps), hold +1.2 ps, worst of SS, FF and TT; the cell ECO then took 30 hold buffers out and added 704 slew and 245 hold buffers (estimates) | run 28, `2c27b3e` |
 | Top clock balance, phases and partitions | | before the timing ECO's pads, taps and partition pins from 860.5 to 1,009.8 ps of mean late arrival at SS; after its first round from 947.9 ps (median 964.4 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 28 |
-| Top sign-off, every check | SIGNOFF PASS | not run on run 28; run 27, before the RTL repairs, read `SIGNOFF FAIL` with 27 checks passed and slack open | run 27, `81068e4` |
+| Top sign-off, every check | SIGNOFF PASS | `SIGNOFF FAIL`: 26 passed, crossings and electrical failed, slack open (setup -22.6 ps at SS on 8 endpoints, hold met, +4.1 ps at FF); crossings pass 15 of 15 with the entries of `b6fa9b3` in a run of that check alone | run 28, `3e1fc63` |
 | Partition die | at most 25,862.4 um2 (goal from RTL freeze) | 25,862.35 um2 | run 13 |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
 | Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 28 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Top shift through the TAP, top BIST | every chain, every pipe | on run 28's placed top with the final partition netlists: 208 chains, BIST of six pipes clean, with one defect, and with one defect read once after the pass with TCK stopped, pass (1,100 s); not run on a final top | `sim_top_netlist.py`, run 28 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | run 27, before the RTL repairs: fails on top port paths (func setup -9.2 ps at SS, hold -22.3 ps at SS and -18.3 ps at FF), met without them within 6 ps (a probe); not run on run 28 (estimates) | `flat_timing.tcl`, run 27 |
-| Top routing, antenna | clean | run 28's detailed route ended with no violation (3,145 s); the cell ECO's route stopped with DRT-1231 and its rerun did not finish | run 28 |
-| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | on run 28's timing ECO database, before the cell ECO: hold buffers fail at 11.2%; SLVT 16.9%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 28 |
+| Top shift through the TAP, top BIST | every chain, every pipe | on run 28's final top with the final partition netlists: 208 chains, BIST of six pipes clean, with one defect, and with one defect read once after the pass with TCK stopped, pass (732 s) | `sim_top_netlist.py`, run 28 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | run 28: func and bist setup -29.5 ps at SS (13 endpoints into `u_pipe5`), hold -4.8 ps at SS and -11.9 ps at FF (5 endpoints into `u_cmd_core.rsp_error_q[3]`); shift and capture met; no port path fails (estimates) | `flat_timing.tcl`, run 28 |
+| Top routing, antenna | clean | run 28: the cell ECO's route left 201 violations, and the route repair stage routed their 142 nets again to 0; sign-off routing passes (0 opens, shorts or rule violations) | run 28, `3e1fc63` |
+| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | on run 28's final top: hold buffers fail at 11.3%; SLVT 16.3%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 28 |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3% (frozen RTL, `97e0d39`); top 99.5% and 99.0% (610 of 613 lines, 312 of 315 branches) | `signoff run --only lock,design,bench,mutants,coverage`, CI dry run of `892b131` |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100% (run 20); top 93% and 90% (28 of 30, 18 of 20; CI dry run of `892b131`); survivors analysed in the specification, section 14.3 | sign-off `mutants` |
 
@@ -170,8 +170,15 @@ Closed:
   1.5 ns after phase A falls and samples outputs at its next rising edge
   (interface specification, section 4.4; design review S2).
 - The top's clock-domain crossings, listed in `signoff/brivel_gpe.toml`
-  (crossings pass on runs 24 to 27; not run on run 28, whose reset
-  synchronizer now clears asynchronously).
+  (crossings pass on runs 24 to 27). Run 28's whole sign-off failed two
+  entries, which named only the first stage of the reset synchronizer
+  that `rst_n` now clears and a chain end of run 27. With both mended
+  (`b6fa9b3`), crossings pass on run 28 in a run of that check
+  alone.
+- The route repair stage of the top (`flow/brivel_gpe/route_repair.tcl`,
+  run 28): it routes again, in a session of its own, the nets of every
+  violation that the cell ECO's route leaves. On run 28 it took 201
+  violations to none.
 - The top's reset and BIST status repairs (`613cc3c`), each with a test
   that fails on the RTL before it: a transfer placed at the first `hclk`
   edge after a fabric reset (`fabric_release`), descriptor ready and
@@ -198,28 +205,26 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Top (run 28):
-  - The cell ECO's route, and with it the final database, GDS and
-    views of the top: the route stopped in its second pass with DRT-1231
-    on the scan enable pin of `u_verdict_slice0.entry1_q[16]`. The stage
-    now takes the wire of such a pin's net out and routes again
-    (`720f30d`). On its rerun the retry took the wire of
-    `scan_enable_tree_net_0_108` out and started the second route, which
-    was stopped unfinished when this run ended. Whether it completes, or
-    meets another such pin, is not known.
-  - Setup on the flow's own extraction: -141.8 ps at SS after the timing
-    ECO (TNS -478.9 ps), 23 endpoints short of its 5 ps target; the cell
-    ECO takes hold buffers off 35 slice endpoints short of 10 ps from
-    there. `pipe5_desc_ready` was 3.3 ps short with no room for a later
-    clock.
-  - Hold buffers 11.2% of cell area on the timing ECO's database
-    (`check_final.tcl`, limit 10%), before the cell ECO adds 245 and takes
-    30 out.
-  - No sign-off run and no own check on the final top besides those
-    above were made on run 28: sign-off, flat timing, the final netlist
-    simulation, the four-state reset simulation of the final netlists
-    and the shift IR run are still to run.
-- Found on run 27, before the RTL repairs, and not measured again:
+- Top (run 28, final database of `3e1fc63`):
+  - Setup at sign-off: -22.6 ps at SS in func and bist on 8 of 6,525
+    endpoints (53.9 ps in all), the worst `pipe5_desc_data[55]` into
+    `u_desc_slice5.entry0_q[55]`. Flat timing reads -29.5 ps at SS on 13
+    endpoints from `u_desc_slice5.read_pointer_q` into `u_pipe5`.
+  - Slew at sign-off: `_17149_/A1` and `_16934_/A1` on `net17436`
+    (0.400 ns at SS against 0.32 ns), a net that the route repair routed
+    again.
+  - Hold in flat timing: -11.9 ps at FF and -4.8 ps at SS on 5 endpoints
+    from `u_pipe3/rsp_error` into `u_cmd_core.rsp_error_q[3]`, which
+    sign-off meets because it reads the partition's clock-to-output
+    from the views' late tables.
+  - Hold buffers 11.3% of cell area (`check_final.tcl`, limit 10%).
+  - Clock skew through the hierarchy: core_clk 271.1 ps at SS, and
+    shift_a 100.3 ps in shift.
+  - The own shift IR run of the top: VDD 4.47% against 2.0%, worst at
+    `eco_func_slew_11324522` by the west descriptor pins (9.3, 176.9 um).
+    VSS was not measured, since the run was stopped by the memory limit
+    after its VDD result while a sign-off run shared the machine.
+- Found on run 27, before the RTL repairs:
   - The partition's timing views carry one table for each arc, from the
     latest path (write_timing_model as installed writes no early table),
     so the top reads the partitions' clock-to-output arcs long for hold:
@@ -232,13 +237,10 @@ Open:
     the partitions' registers. For `pipe1_desc_data[101]` at FF the flat
     reference was clocked 15 ps earlier than sign-off's, and the path read
     -18.3 ps flat and -3.3 ps at sign-off. `flat_timing.tcl` does not
-    correct for this, a weakness found by probe.
+    correct for this, a weakness found by probe. On run 28 no port path
+    fails flat.
   - The cell ECO's clock pin buffer rule does not weigh the port register
     skew limit (run 27: 48.6 ps at SS against 50 ps).
-  - The own shift IR run of the top read VDD 3.06% and VSS 3.27% against
-    2.0% on run 24, at wire buffers in the channel between `u_pipe3` and
-    `u_pipe4`. It needs about 18 GB and cannot share the machine with a
-    top sign-off run or route.
 - The cell ECO's route session takes up every net again (its first pass
   takes as long as a whole route's), so paths that it does not touch can
   change. This was seen in the pass times, not checked net by net.
@@ -273,7 +275,7 @@ Other targets:
 | `make views` | the partition's LEF and a Liberty view a corner |
 | `make check-final`, `make sim-netlist` | own checks of the final partition |
 | `make top-synth`, `make top-place` | the top's synthesis and placement |
-| `make top-cts`, `make top-final` | the top's clock trees, routing, route, timing and cell ECOs, final database and GDS |
+| `make top-cts`, `make top-final` | the top's clock trees, routing, route, timing and cell ECOs, route repair, final database and GDS |
 | `make flat-timing`, `make ir-shift-top`, `make sim-netlist-top` | own checks of the final hierarchy (each with a `-bad` target) |
 | `make gds-merge-bad` | the top's GDS merge check on a partition GDS with one cell drawn twice |
 | `make signoff` | every level to GDS, `signoff run` on each and the own scripts |
