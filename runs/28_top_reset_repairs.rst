@@ -244,10 +244,10 @@ Clock skew (``flat_timing.tcl``)         fails: core_clk 271.1 ps at SS in func
                                          shift, shift_a 100.3 ps at SS; within 100 ps
                                          at FF
 ``ir_shift.tcl``                         partition passes (VDD 0.101%, VSS 0.119%);
-                                         the top fails at VDD 4.47% (worst at
-                                         ``eco_func_slew_11324522``, x 9.3 um,
-                                         y 176.9 um); VSS not measured, the run
-                                         was stopped by the memory limit
+                                         the top fails at VDD 4.47% and VSS
+                                         4.86% (99.3 mW), both worst at slew
+                                         buffers by the west descriptor pins
+                                         (x 9.3 um, y 176 um)
 =======================================  ===============================================
 
 The flat hold miss at ``u_cmd_core.rsp_error_q[3]`` lies on a partition

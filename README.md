@@ -83,7 +83,7 @@ power of the specification, are estimates.
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
 | Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through run 28's final hierarchy core_clk 271.1 ps at SS in func (the shift generator's falling-edge register latest) and 70.2 ps at FF, in shift core_clk 169.6 ps and shift_a 100.3 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 28 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
-| Static IR drop, top | 2.0% | sign-off at the workload on run 28: VDD 1.72%, VSS 1.82%; own shift run on run 28: VDD 4.47% at a slew buffer by the west descriptor pins (VSS not measured: the run was stopped by the memory limit after VDD) (estimates) | sign-off and `ir_shift.tcl`, run 28 |
+| Static IR drop, top | 2.0% | sign-off at the workload on run 28: VDD 1.72%, VSS 1.82%; own shift run on run 28: VDD 4.47% and VSS 4.86%, both at slew buffers by the west descriptor pins (estimates) | sign-off and `ir_shift.tcl`, run 28 |
 | Top setup and hold in the flow | | run 28: placed +0.3 ps; tree stage -44.5 ps; global route -244.4 ps before its repair and -317.1 ps after; timing ECO from -414.7 ps (TNS -46,520 ps) to -141.8 ps (TNS -479 ps), hold +1.2 ps, worst of SS, FF and TT; the cell ECO then took 30 hold buffers out and added 704 slew and 245 hold buffers (estimates) | run 28, `2c27b3e` |
 | Top clock balance, phases and partitions | | before the timing ECO's pads, taps and partition pins from 860.5 to 1,009.8 ps of mean late arrival at SS; after its first round from 947.9 ps (median 964.4 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 28 |
 | Top sign-off, every check | SIGNOFF PASS | `SIGNOFF FAIL`: 26 passed, crossings and electrical failed, slack open (setup -22.6 ps at SS on 8 endpoints, hold met, +4.1 ps at FF); crossings pass 15 of 15 with the entries of `b6fa9b3` in a run of that check alone | run 28, `3e1fc63` |
@@ -220,10 +220,11 @@ Open:
   - Hold buffers 11.3% of cell area (`check_final.tcl`, limit 10%).
   - Clock skew through the hierarchy: core_clk 271.1 ps at SS, and
     shift_a 100.3 ps in shift.
-  - The own shift IR run of the top: VDD 4.47% against 2.0%, worst at
-    `eco_func_slew_11324522` by the west descriptor pins (9.3, 176.9 um).
-    VSS was not measured, since the run was stopped by the memory limit
-    after its VDD result while a sign-off run shared the machine.
+  - The own shift IR run of the top: VDD 4.47% and VSS 4.86% against
+    2.0% (99.3 mW in shift), both worst at the cell ECO's slew buffers by
+    the west descriptor pins (x 9.3 um, y 176 um). Run 24 read 3.06% and
+    3.27%. The run needs about 18 GB and cannot share the machine with a
+    sign-off run.
 - Found on run 27, before the RTL repairs:
   - The partition's timing views carry one table for each arc, from the
     latest path (write_timing_model as installed writes no early table),
