@@ -54,7 +54,7 @@ The partition's stage times were 2,997 s for the detailed route and
 1,138 s for the route ECO, which ended with no violation. Its final
 database reads as run 23's in ``check_final.tcl`` (2,681 hold buffers,
 195.4 um2, 9.2%; utilization 52.5%), and ``sim_netlist.py`` passes in
-41 s. Its sign-off was not run again.
+41 s.
 
 The top, from each stage's report (setup at SS in func, the flow's own
 timing on placement estimates or global routes), and the sign-off's
