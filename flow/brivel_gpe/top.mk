@@ -12,7 +12,7 @@ TOP_ENV     := env DESIGN=brivel_gpe NUM_STAGES=$(NUM_STAGES) BUILD=$(TOP_BUILD)
 TOP_BLOCK   := $(TOP_VIEWS)/gpe_pipe.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/gpe_pipe_$(corner).lib)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route \
-        top-final top-publish top-bumps top-image
+        top-final top-publish top-bumps top-image top-image-final top-final-check-bad
 
 # Runs one tool into the top's logs and keeps the wall time
 define top_run
@@ -155,8 +155,42 @@ $(TOP_BUILD)/route_repair.key: $(TOP_BUILD)/5_5_cell_eco.odb $(TOP_BUILD)/report
 $(TOP_BUILD)/5_6_route_repair.odb: $(TOP_BUILD)/route_repair.key
 	$(call top_run,5_6_route_repair,$(TOP_ENV) $(OPENROAD) flow/brivel_gpe/route_repair.tcl)
 
+# Timing, slew and hold repair after the last route, and the check that
+# stops the flow on a pin over its slew or capacitance limit
+# (final_eco.tcl): the database is published only once the check passes
+FINAL_ECO = $(TOP_ENV) ECO_STEP=$(1) MODE=$(2) $(OPENROAD) flow/brivel_gpe/final_eco.tcl
+
+$(TOP_BUILD)/final_eco.key: $(TOP_BUILD)/5_6_route_repair.odb flow/brivel_gpe/final_eco.tcl flow/brivel_gpe/clock.tcl \
+                            flow/brivel_gpe/clock_trunk.tcl flow/lib/top.tcl $(TOP_BLOCK) $(TOP_SDC) $(TOP_SETUP) FORCE
+	$(call stage_key,)
+
+$(TOP_BUILD)/5_7_final_eco.odb: $(TOP_BUILD)/final_eco.key
+	@rm -f $@
+	$(call top_run,5_7_final_eco_extract,$(call FINAL_ECO,extract,func))
+	@echo "5_7_final_eco_rooms: $(TOP_BUILD)"
+	@pids=; for mode in func shift capture bist; do \
+	  $(call FINAL_ECO,rooms,$$mode) > $(TOP_LOGS)/5_7_final_eco_rooms_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "5_7_final_eco_rooms failed, see $(TOP_LOGS)/5_7_final_eco_rooms_*.log"; exit 1; fi
+	$(call top_run,5_7_final_eco_func,$(call FINAL_ECO,func,func))
+	$(call top_run,5_7_final_eco_shift,$(call FINAL_ECO,hold,shift))
+	$(call top_run,5_7_final_eco_capture,$(call FINAL_ECO,hold,capture))
+	$(call top_run,5_7_final_eco_bist,$(call FINAL_ECO,hold,bist))
+	$(call top_run,5_7_final_eco_route,$(call FINAL_ECO,route,func))
+	$(call top_run,5_7_final_eco_extract_routed,$(call FINAL_ECO,extract_routed,func))
+	$(call top_run,5_7_final_eco_swap,$(call FINAL_ECO,swap,func))
+	$(call top_run,5_7_final_eco_check,$(call FINAL_ECO,check,func))
+	cp $(TOP_BUILD)/5_7_final_eco_swapped.odb $@
+
+# The check, seen to fail on the route repair's database, whose net17436
+# read 0.400 ns at sign-off in run 28
+top-final-check-bad: $(TOP_BUILD)/5_6_route_repair.odb
+	$(call expect_failure,slew over the limit on the route repair's database,\
+	  $(TOP_ENV) ECO_STEP=check MODE=func CHECK_LAYOUT=$< $(OPENROAD) flow/brivel_gpe/final_eco.tcl,\
+	  over a slew, capacitance or fanout limit)
+
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
-top-route: $(TOP_BUILD)/5_6_route_repair.odb
+top-route: $(TOP_BUILD)/5_7_final_eco.odb
 
 # ============================================================================
 # Final database and GDS
@@ -165,11 +199,11 @@ top-route: $(TOP_BUILD)/5_6_route_repair.odb
 # The partitions' GDS comes from their own final stage
 TOP_BLOCK_GDS ?= build/gpe_pipe/final/gpe_pipe.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_6_route_repair.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_7_final_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
 	$(call stage_key,)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.key
-	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_6_route_repair $(OPENROAD) flow/lib/final.tcl)
+	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_7_final_eco $(OPENROAD) flow/lib/final.tcl)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS) flow/lib/gds.sh flow/lib/merge_gds.py
 	$(call top_run,6_gds,bash flow/lib/gds.sh brivel_gpe $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds \
@@ -202,9 +236,16 @@ top-publish: $(foreach suffix,odb gds def v,$(TOP_PUBLISH)/brivel_gpe.$(suffix))
 # ============================================================================
 
 TOP_IMAGE ?= build/flow/brivel_gpe_placed.png
+TOP_FINAL_IMAGE ?= build/flow/brivel_gpe_final.png
 
 top-image: $(TOP_BUILD)/3_2_place.odb
 	$(call top_run,image_def,env LAYOUT=$< DEF=$(TOP_BUILD)/3_2_place.def $(OPENROAD) flow/lib/image.tcl)
 	$(call top_run,image,env DEF=$(TOP_BUILD)/3_2_place.def BLOCK_VIEWS=$(TOP_VIEWS) IMAGE=$(TOP_IMAGE) \
 	  klayout -zz -r flow/brivel_gpe/image.py)
 	@ls -l $(TOP_IMAGE)
+
+# The final top's cells, from its final DEF
+top-image-final: $(TOP_BUILD)/6_final.def
+	$(call top_run,image_final,env DEF=$< BLOCK_VIEWS=$(TOP_VIEWS) IMAGE=$(TOP_FINAL_IMAGE) \
+	  klayout -zz -r flow/brivel_gpe/image.py)
+	@ls -l $(TOP_FINAL_IMAGE)
