@@ -1,5 +1,5 @@
 # ============================================================================
-# image.py : KLayout picture of the placed brivel_gpe top level
+# image.py : KLayout picture of the brivel_gpe top level's cells, fillers left out
 # ============================================================================
 
 import os
@@ -80,6 +80,8 @@ for instance in top.each_inst():
         continue
     width, height = sizes[name]
     box = instance.trans * pya.Box(0, 0, int(width / scale), int(height / scale))
+    if name.startswith("FILLER"):
+        continue
     if name == "gpe_pipe":
         canvas.shapes(layers["partitions"]).insert(box)
     elif name.startswith("TAPCELL"):
