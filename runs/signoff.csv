@@ -1,18 +1,18 @@
 name,figure,value
 brivel_gpe,bench_descriptors_per_cycle,6
-brivel_gpe,cell_area_um2,3789.97
+brivel_gpe,cell_area_um2,3746.75
 brivel_gpe,core_area_um2,294663
 brivel_gpe,die_area_um2,305620
 brivel_gpe,excepted_endpoints,2088
 brivel_gpe,exceptions,51
-brivel_gpe,hold_slack_ns,0.004135
+brivel_gpe,hold_slack_ns,0.003274
 brivel_gpe,max_delays_ns,8
 brivel_gpe,period_ns,1
-brivel_gpe,power_mw,576.842
-brivel_gpe,setup_slack_ns,-0.022609
+brivel_gpe,power_mw,576.6
+brivel_gpe,setup_slack_ns,-0.009131
 brivel_gpe,synth_cells,12054
 brivel_gpe,timed_endpoints,30634
-brivel_gpe,wire_length_um,898135
+brivel_gpe,wire_length_um,895656
 gpe_pipe,bench_bist_cycles,18580
 gpe_pipe,bench_descriptors_per_cycle,1
 gpe_pipe,bench_traffic_end_ns,8910
