@@ -5,6 +5,8 @@
 # Usage: openroad -no_init -exit scripts/flat_timing.tcl, with CORNER (ss
 # or ff) and MODE in the environment. TOP=gpe_pipe times the partition
 # alone. FLAT_HOOK names a Tcl file sourced once the constraints are in.
+# FLAT_TOP_NETLIST and FLAT_TOP_SPEF name another netlist and SPEF of the
+# top than its final ones (the flow's flat ECO, flow/brivel_gpe/flat_eco.tcl).
 
 set top    [expr {[info exists ::env(TOP)] ? $::env(TOP) : "brivel_gpe"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
@@ -38,9 +40,11 @@ proc give_up {name detail} {
 set hierarchy  [expr {$top ne "gpe_pipe"}]
 set netlists   [list build/gpe_pipe/final/gpe_pipe.v]
 set parasitics [list $spefs/gpe_pipe.spef]
+set top_netlist [expr {[info exists ::env(FLAT_TOP_NETLIST)] ? $::env(FLAT_TOP_NETLIST) : "build/$top/final/$top.v"}]
+set top_spef    [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : "$spefs/$top.spef"}]
 if {$hierarchy} {
-  lappend netlists build/$top/final/$top.v
-  lappend parasitics $spefs/$top.spef
+  lappend netlists $top_netlist
+  lappend parasitics $top_spef
 }
 set sdc constraints/$top/$mode.sdc
 
@@ -97,7 +101,7 @@ if {$hierarchy} {
 
 set spef_reads [list [list $spefs/gpe_pipe.spef]]
 if {$hierarchy} {
-  set spef_reads [list [list $spefs/$top.spef]]
+  set spef_reads [list [list $top_spef]]
   for {set index 0} {$index < $partition_count} {incr index} {
     lappend spef_reads [list -path u_pipe$index $spefs/gpe_pipe.spef]
   }
@@ -128,49 +132,6 @@ if {[catch {read_checked_sdc $sdc} message]} {
   give_up constraints $message
 }
 set_propagated_clock [all_clocks]
-
-if {[info exists ::env(FLAT_HOOK)] && $::env(FLAT_HOOK) ne ""} {
-  if {[catch {source $::env(FLAT_HOOK)} message]} {
-    give_up hook "$::env(FLAT_HOOK): $message"
-  }
-}
-
-# ============================================================================
-# Parasitics
-# ============================================================================
-
-# Drivers without wires (ties, unloaded outputs) stay unannotated, but a
-# SPEF that missed its instance leaves thousands
-set unannotated_limit [expr {$drivers / 50}]
-verdict parasitics [expr {$unannotated + $partial <= $unannotated_limit}] \
-  "$unannotated unannotated and $partial partly annotated of $drivers drivers (limit $unannotated_limit)"
-
-# ============================================================================
-# Setup and hold
-# ============================================================================
-
-foreach {check side} {setup max hold min} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    verdict ${check}_$mode 0 "no constrained paths at $corner"
-    continue
-  }
-
-  # One path comes back for each group. Path ends go stale once another
-  # search runs, so they are read first.
-  set path [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
-  set slack [get_property $path slack]
-  set from  [get_full_name [get_property $path startpoint]]
-  set to    [get_full_name [get_property $path endpoint]]
-  set count [sta::endpoint_violation_count $side]
-  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  verdict ${check}_$mode [expr {$slack >= 0}] [format \
-    "%.1f ps worst, %.1f ps total, %d endpoints failing at %s, %s to %s" $slack $tns $count $corner $from $to]
-}
-
-# ============================================================================
-# Clock skew
-# ============================================================================
 
 # The latency of the edge that clocks each register, midway between its
 # early and late paths, which takes the derate back out. SRAM clock pins
@@ -217,34 +178,93 @@ proc clock_latencies {pin edge} {
   }]
 }
 
+# Each clock's latencies at the register clock pins and at the SRAM clock
+# pins, as lists of {latency pin}, and the count of pins that no clock reaches
+proc clock_pin_latencies {clock_pins sram_masters} {
+  set register_latency [dict create]
+  set sram_latency     [dict create]
+  set unclocked        0
+  foreach pin $clock_pins {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    # SRAM clocks have no register arc and sample on the rising edge
+    set edge [active_edge $pin]
+    if {$edge eq ""} {
+      set edge rise
+    }
+    set latencies [clock_latencies $pin $edge]
+    if {[dict size $latencies] == 0} {
+      incr unclocked
+      continue
+    }
+    dict for {clock latency} $latencies {
+      if {$master in $sram_masters} {
+        dict lappend sram_latency $clock [list $latency [get_full_name $pin]]
+      } else {
+        dict lappend register_latency $clock [list $latency [get_full_name $pin]]
+      }
+    }
+  }
+  return [list $register_latency $sram_latency $unclocked]
+}
+
+proc spread {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  set earliest [sta::time_sta_ui $earliest]
+  set latest   [sta::time_sta_ui $latest]
+  return [list [expr {$latest - $earliest}] $earliest $earliest_pin $latest $latest_pin]
+}
+
+if {[info exists ::env(FLAT_HOOK)] && $::env(FLAT_HOOK) ne ""} {
+  if {[catch {source $::env(FLAT_HOOK)} message]} {
+    give_up hook "$::env(FLAT_HOOK): $message"
+  }
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Drivers without wires (ties, unloaded outputs) stay unannotated, but a
+# SPEF that missed its instance leaves thousands
+set unannotated_limit [expr {$drivers / 50}]
+verdict parasitics [expr {$unannotated + $partial <= $unannotated_limit}] \
+  "$unannotated unannotated and $partial partly annotated of $drivers drivers (limit $unannotated_limit)"
+
+# ============================================================================
+# Setup and hold
+# ============================================================================
+
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    verdict ${check}_$mode 0 "no constrained paths at $corner"
+    continue
+  }
+
+  # One path comes back for each group. Path ends go stale once another
+  # search runs, so they are read first.
+  set path [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
+  set slack [get_property $path slack]
+  set from  [get_full_name [get_property $path startpoint]]
+  set to    [get_full_name [get_property $path endpoint]]
+  set count [sta::endpoint_violation_count $side]
+  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  verdict ${check}_$mode [expr {$slack >= 0}] [format \
+    "%.1f ps worst, %.1f ps total, %d endpoints failing at %s, %s to %s" $slack $tns $count $corner $from $to]
+}
+
+# ============================================================================
+# Clock skew
+# ============================================================================
+
 sta::worst_slack_cmd max
 
 set sram_masters [dict values $macro_roles]
 set unparsed_tags {}
-set register_latency [dict create]
-set sram_latency     [dict create]
-set clock_pins       [sta::all_registers -clock_pins]
-set unclocked        0
-foreach pin $clock_pins {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  # SRAM clocks have no register arc and sample on the rising edge
-  set edge [active_edge $pin]
-  if {$edge eq ""} {
-    set edge rise
-  }
-  set latencies [clock_latencies $pin $edge]
-  if {[dict size $latencies] == 0} {
-    incr unclocked
-    continue
-  }
-  dict for {clock latency} $latencies {
-    if {$master in $sram_masters} {
-      dict lappend sram_latency $clock [list $latency [get_full_name $pin]]
-    } else {
-      dict lappend register_latency $clock [list $latency [get_full_name $pin]]
-    }
-  }
-}
+set clock_pins    [sta::all_registers -clock_pins]
+lassign [clock_pin_latencies $clock_pins $sram_masters] register_latency sram_latency unclocked
 note clock_pins "[llength $clock_pins] register and SRAM clock pins, $unclocked reached by no clock in $mode"
 if {[llength $unparsed_tags]} {
   verdict clock_paths 0 "[llength $unparsed_tags] clock arrivals not understood, first '[lindex $unparsed_tags 0]'"
@@ -267,14 +287,6 @@ set domains {
 set required [dict get $domains $top $mode]
 set skew_limit 100.0
 
-proc spread {entries} {
-  set sorted [lsort -real -index 0 $entries]
-  lassign [lindex $sorted 0] earliest earliest_pin
-  lassign [lindex $sorted end] latest latest_pin
-  set earliest [sta::time_sta_ui $earliest]
-  set latest   [sta::time_sta_ui $latest]
-  return [list [expr {$latest - $earliest}] $earliest $earliest_pin $latest $latest_pin]
-}
 
 foreach clock [lsort -unique [concat $required [dict keys $register_latency]]] {
   if {![dict exists $register_latency $clock]} {

@@ -12,7 +12,8 @@ TOP_ENV     := env DESIGN=brivel_gpe NUM_STAGES=$(NUM_STAGES) BUILD=$(TOP_BUILD)
 TOP_BLOCK   := $(TOP_VIEWS)/gpe_pipe.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/gpe_pipe_$(corner).lib)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route \
-        top-final top-publish top-bumps top-image top-image-final top-final-check-bad
+        top-final top-publish top-bumps top-image top-image-final top-final-check-bad \
+        top-flat-eco-check-bad
 
 # Runs one tool into the top's logs and keeps the wall time
 define top_run
@@ -189,8 +190,46 @@ top-final-check-bad: $(TOP_BUILD)/5_6_route_repair.odb
 	  $(TOP_ENV) ECO_STEP=check MODE=func CHECK_LAYOUT=$< $(OPENROAD) flow/brivel_gpe/final_eco.tcl,\
 	  over a slew, capacitance or fanout limit)
 
+# Vt swaps judged by flat timing through the hierarchy (flat_eco.tcl): the
+# export, the pads and the plan, eight verify sessions, four at a time, and
+# the apply session against the views, which stops the flow on an
+# electrical miss. The flat sessions run through scripts/flat_timing.tcl.
+FLAT_DIR     ?= build/flat
+FLAT_ECO_DIR := $(TOP_BUILD)/flat_eco
+FLAT_ECO = env TOP=brivel_gpe CORNER=$(1) MODE=$(2) ECO_STEP=$(3) SPEF_DIR=$(FLAT_DIR) FLAT_ECO_DIR=$(FLAT_ECO_DIR) \
+           FLAT_HOOK=flow/brivel_gpe/flat_eco.tcl FLAT_TOP_NETLIST=$(FLAT_ECO_DIR)/brivel_gpe.v \
+           FLAT_TOP_SPEF=$(TOP_BUILD)/5_7_final_eco.check.spef $(FLAT_OPENROAD) scripts/flat_timing.tcl
+FLAT_ECO_VERIFY := ss_func ss_bist ss_shift ss_capture ff_func ff_bist ff_shift ff_capture
+
+$(TOP_BUILD)/5_7_final_eco.check.spef: $(TOP_BUILD)/5_7_final_eco.odb ;
+
+$(TOP_BUILD)/flat_eco.key: $(TOP_BUILD)/5_7_final_eco.odb $(TOP_BUILD)/5_7_final_eco.check.spef \
+                           flow/brivel_gpe/flat_eco.tcl scripts/flat_timing.tcl flow/brivel_gpe/clock.tcl \
+                           flow/lib/top.tcl build/gpe_pipe/final/gpe_pipe.v $(FLAT_DIR)/gpe_pipe.spef \
+                           flow/gpe_pipe/setup.tcl $(TOP_BLOCK) $(TOP_SDC) $(TOP_SETUP) FORCE
+	$(call stage_key,)
+
+$(TOP_BUILD)/5_8_flat_eco.odb: $(TOP_BUILD)/flat_eco.key
+	@rm -f $@ $(FLAT_ECO_DIR)/*.swaps $(FLAT_ECO_DIR)/back_*.txt
+	$(call top_run,5_8_flat_eco_export,$(TOP_ENV) ECO_STEP=export FLAT_ECO_DIR=$(FLAT_ECO_DIR) $(OPENROAD) flow/brivel_gpe/flat_eco.tcl)
+	$(call top_run,5_8_flat_eco_pads,$(call FLAT_ECO,ss,shift,pads))
+	$(call top_run,5_8_flat_eco_plan,$(call FLAT_ECO,ss,func,plan))
+	@echo "5_8_flat_eco_verify: $(TOP_BUILD)"
+	@printf '%s\n' $(FLAT_ECO_VERIFY) | xargs -P 4 -I{} sh -c \
+	  'corner=$${1%_*}; mode=$${1#*_}; $(call FLAT_ECO,$$corner,$$mode,verify) > $(TOP_LOGS)/5_8_flat_eco_verify_$$1.log 2>&1' sh {} || \
+	  { echo "5_8_flat_eco_verify failed, see $(TOP_LOGS)/5_8_flat_eco_verify_*.log"; exit 1; }
+	$(call top_run,5_8_flat_eco,$(TOP_ENV) ECO_STEP=apply FLAT_ECO_DIR=$(FLAT_ECO_DIR) $(OPENROAD) flow/brivel_gpe/flat_eco.tcl)
+
+# The flat ECO's electrical check, seen to fail on the route repair's
+# database and the final ECO's extraction of it
+top-flat-eco-check-bad: $(TOP_BUILD)/5_7_final_eco.odb
+	$(call expect_failure,slew over the limit on the route repair's database,\
+	  $(TOP_ENV) ECO_STEP=apply FLAT_ECO_DIR=$(FLAT_ECO_DIR) CHECK_LAYOUT=$(TOP_BUILD)/5_6_route_repair.odb \
+	  CHECK_SPEF=$(TOP_BUILD)/final_eco.spef $(OPENROAD) flow/brivel_gpe/flat_eco.tcl,\
+	  over a slew, capacitance or fanout limit)
+
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
-top-route: $(TOP_BUILD)/5_7_final_eco.odb
+top-route: $(TOP_BUILD)/5_8_flat_eco.odb
 
 # ============================================================================
 # Final database and GDS
@@ -199,11 +238,11 @@ top-route: $(TOP_BUILD)/5_7_final_eco.odb
 # The partitions' GDS comes from their own final stage
 TOP_BLOCK_GDS ?= build/gpe_pipe/final/gpe_pipe.gds
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_7_final_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/5_8_flat_eco.odb flow/lib/final.tcl flow/lib/gds.sh $(TOP_SETUP) FORCE
 	$(call stage_key,)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.key
-	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_7_final_eco $(OPENROAD) flow/lib/final.tcl)
+	$(call top_run,6_final,$(TOP_ENV) FINAL_SOURCE=5_8_flat_eco $(OPENROAD) flow/lib/final.tcl)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BLOCK_GDS) flow/lib/gds.sh flow/lib/merge_gds.py
 	$(call top_run,6_gds,bash flow/lib/gds.sh brivel_gpe $(TOP_BUILD)/6_final.def $@ $(TOP_BUILD)/gds \
