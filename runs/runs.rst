@@ -86,13 +86,15 @@ Run  Level       Stage reached               Commit   WNS (ps)     TNS (ps)   Ho
 29   brivel_gpe  final ECO, routed           6115fec  -29.5        -159       +2.2      0         0      n/a
 29   brivel_gpe  final ECO, swaps, check     6115fec  -11.8        -22        +2.2      n/a       0      3,747
 29   brivel_gpe  sign-off, whole run         6115fec  -9.1 (SO)    -16 (SO)   +3.3 SO   n/a       0      3,747
+30   brivel_gpe  flat ECO, Vt swaps          5f14898  -11.8        -22        +3.4      n/a       n/a    3,747
+30   brivel_gpe  sign-off, whole run         5f14898  -9.1 (SO)    -16 (SO)   +6.3 SO   n/a       0      3,747
 ===  ==========  ==========================  =======  ===========  =========  ========  ========  =====  ============
 
 Rows 09, 10, 13, 17, 20, 22, 23, the partition's and the last of 28 and the
-last of 18, 21, 24, 25, 26, 27 and 29 give sign-off's own figures (SO), with hold in capture mode in run 09. The
-final ECO rows of run 29 give that stage's own extraction, with its hold
-at FF under the partitions' early derate of 0.73, and its cell area is
-``check_final.tcl``'s. The
+last of 18, 21, 24, 25, 26, 27, 29 and 30 give sign-off's own figures (SO), with hold in capture mode in run 09. The
+final ECO rows of run 29 and the flat ECO row of run 30 give those
+stages' own extraction, with their hold at FF under the partitions'
+early derate of 0.73, and their cell area is ``check_final.tcl``'s. The
 first row of run 25 and the timing ECO rows of runs 26 and 28 give the
 timing ECO stage's own figures, the worst of SS, FF and TT; their hold
 there is -13.4 ps, -7.1 ps and +1.2 ps. Run 26's clock tree and global route rows give the

@@ -5,11 +5,11 @@ brivel_gpe,core_area_um2,294663
 brivel_gpe,die_area_um2,305620
 brivel_gpe,excepted_endpoints,2088
 brivel_gpe,exceptions,51
-brivel_gpe,hold_slack_ns,0.003274
+brivel_gpe,hold_slack_ns,0.006263
 brivel_gpe,max_delays_ns,8
 brivel_gpe,period_ns,1
-brivel_gpe,power_mw,576.6
-brivel_gpe,setup_slack_ns,-0.009131
+brivel_gpe,power_mw,576.548
+brivel_gpe,setup_slack_ns,-0.00913
 brivel_gpe,synth_cells,12054
 brivel_gpe,timed_endpoints,30634
 brivel_gpe,wire_length_um,895656

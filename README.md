@@ -25,27 +25,31 @@ checks on its final netlist. Run 28 built the partition again from
 synthesis at run 23's thread count, and its sign-off on that database
 gives `SIGNOFF PASS gpe_pipe` again with the same figures. Run 28 laid
 the top out again from synthesis on the RTL of `613cc3c`. Run 29
-repaired run 28's routed top in a new final ECO stage
-(`flow/brivel_gpe/final_eco.tcl`, flow of `6115fec`), which times the
-top after its last route, repairs slew, partition-input setup, late clock
-taps, bundled halfway buffers and spare hold buffers, routes the changed
-nets, and stops the flow if any pin is left over its slew or capacitance
-limit. Its final database gives `SIGNOFF FAIL brivel_gpe` with 27 checks passed
-(a sign-off run of 10,865 s). Electrical failed only on run 28's pending
-row, under which nothing failed: every slew, capacitance and fanout item
-passed, and `signoff run --only electrical` on the same database passes
-25 of 25. Setup misses by 9.1 ps at SS in func and bist on 2 descriptor
-slice endpoints (run 28: 22.6 ps on 8). Hold is met in every mode and
-corner (+3.3 ps at FF), and crossings (the first whole run with the
-entries of `b6fa9b3`), DRC, LVS, routing, equivalence, clocks, power, IR
-drop (VDD 1.72%, VSS 1.82%) and levels pass. `signoff/pending` lists every open item with its
-figure, and `runs/23_pipe_route_blockage.rst` and
-`runs/29_top_final_eco.rst` give the runs.
+repaired run 28's routed top in a final ECO stage
+(`flow/brivel_gpe/final_eco.tcl`), which times the top after its last
+route, repairs slew, partition-input setup, late clock taps, bundled
+halfway buffers and spare hold buffers, routes the changed nets, and
+stops the flow if any pin is left over its slew or capacitance limit.
+Run 30 added a flat ECO stage after it (`flow/brivel_gpe/flat_eco.tcl`,
+flow of `5f14898`), which times the top flat, with the partitions' own
+netlists and parasitics, and changes cell flavours only: faster cells on
+flat paths short of setup, faster clock pads for a partition that ends a
+shift phase's spread, and R for cells with setup room, for the shift
+IR drop. Its final database gives `SIGNOFF OPEN brivel_gpe` with 28
+checks passed (a sign-off run of 10,839 s), open on slack alone, under
+its pending row: setup misses by 9.1 ps at SS in func and bist on 2
+endpoints from the input ports `pipe5_desc_data[27]` and `[22]`, as in
+run 29. Hold is met in every mode and corner (+6.3 ps at FF), and
+electrical, crossings, DRC, LVS, routing, equivalence, clocks, power, IR
+drop (VDD 1.72%, VSS 1.82%) and levels pass. `signoff/pending` lists every open item with
+its figure, and `runs/23_pipe_route_blockage.rst` and
+`runs/30_top_flat_eco.rst` give the runs.
 
 ![brivel_gpe after the final ECO](runs/brivel_gpe_final.png)
 
 The picture shows run 29's final top (`make top-image-final`, from its
-final DEF, fillers left out): the six partitions in blue, the top's cells
+final DEF, fillers left out), which run 30's draws the same, byte for
+byte: the six partitions in blue, the top's cells
 in grey, the monitor's keep-out in red and the pins in green.
 
 **RTL freeze:** declared at tag `rtl-freeze` (commit `97e0d39`); the RTL
@@ -79,26 +83,26 @@ power of the specification, are estimates.
 | Partition hold, sign-off | not negative | +1.6 ps at FF (`desc_data[30]`), +10.6 ps at SS, every mode (estimate) | run 23 |
 | Partition port register skew | within 50 ps of the mean | 31.3 ps at SS | run 23 |
 | Partition utilization | 53% | 52.9% (sign-off), 52.5% (`check_final.tcl`) | run 20 |
-| SLVT share | at most 32% of cells | partition 0.5%; top 16.5% (4,412 of 26,785 cells) on run 29's final top | `check_final.tcl`, runs 23 and 29 |
-| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 9.9% (5,110 buffers, 372.7 of 3,747 um2) on run 29's final top (run 28: 11.3%) (estimates) | `check_final.tcl`, runs 23 and 29 |
+| SLVT share | at most 32% of cells | partition 0.5%; top 14.9% (3,978 of 26,785 cells) on run 30's final top (run 29: 16.5%) | `check_final.tcl`, runs 23 and 30 |
+| Hold buffers | under 10% of cell area | partition 9.2% (2,681 buffers, 195.4 of 2,129 um2); top 9.9% (5,110 buffers, 372.7 of 3,747 um2) on run 30's final top, as on run 29's (run 28: 11.3%) (estimates) | `check_final.tcl`, runs 23 and 30 |
 | Partition DRC, LVS, routing, equivalence | clean | pass; no router marker (run 22: 3) | run 23 |
 | Partition sign-off, every check | SIGNOFF PASS | `SIGNOFF PASS`: 28 passed (run 23, and again on run 28's rebuilt database) | runs 23 and 28 |
 | Static IR drop, partition, workload | 0.4% | VDD 0.388% (2.71 mV), VSS 0.342% (estimates) | run 23 |
 | Static IR drop, partition, shift | 0.4% | VDD 0.101%, VSS 0.119%, 3.70 mW | `ir_shift.tcl`, run 23 |
-| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through run 29's final hierarchy core_clk 225.2 ps at SS in func (run 28: 271.1 ps; the shift generator's falling-edge register latest) and 69.4 ps at FF, in shift core_clk 158.6 ps, shift_a 85.3 ps and shift_b 104.0 ps at SS (run 28: 99.0 ps), all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 29 |
+| Clock skew per domain and phase | at most 100 ps | partition 59.6 ps at SS (sign-off, run 20); through run 30's final hierarchy core_clk 225.2 ps at SS in func (run 28: 271.1 ps; the shift generator's falling-edge register latest) and 69.4 ps at FF, in shift core_clk 158.6 ps, shift_a 85.3 ps, shift_b 93.2 ps (run 29: 104.0 ps) and shift_c 73.1 ps at SS, all within 100 ps at FF (estimates) | `flat_timing.tcl`, run 30 |
 | Power at the workload, partition | | 94.1 mW, of it 90.3 mW SRAM (estimate) | run 20 |
-| Static IR drop, top | 2.0% | sign-off at the workload on run 29: VDD 1.72%, VSS 1.82%; own shift run on run 29: VDD 2.81% and VSS 3.29% (run 28: 4.47% and 4.86%; run 24: 3.06% and 3.27%), both at `wire17979` in the west strip (estimates) | sign-off and `ir_shift.tcl`, run 29 |
-| Top setup and hold in the flow | | run 28: placed +0.3 ps; tree stage -44.5 ps; global route -244.4 ps before its repair and -317.1 ps after; timing ECO from -414.7 ps (TNS -46,520 ps) to -141.8 ps (TNS -479 ps), hold +1.2 ps, worst of SS, FF and TT; the cell ECO then took 30 hold buffers out and added 704 slew and 245 hold buffers. Run 29's final ECO on run 28's route repair database, own extraction: -25.3 ps (TNS -69.6 ps) at its start, -29.5 ps after its route and -11.8 ps (TNS -21.9 ps) after its Vt swaps, hold +2.2 ps at FF with the partitions' early derate (estimates) | runs 28 and 29, `2c27b3e`, `6115fec` |
+| Static IR drop, top | 2.0% | sign-off at the workload on run 30: VDD 1.72%, VSS 1.82%; own shift run on run 30: VDD 2.70% and VSS 3.16% (run 29: 2.81% and 3.29%; run 28: 4.47% and 4.86%; run 24: 3.06% and 3.27%), both at `wire17979` in the west strip (estimates) | sign-off and `ir_shift.tcl`, run 30 |
+| Top setup and hold in the flow | | run 28: placed +0.3 ps; tree stage -44.5 ps; global route -244.4 ps before its repair and -317.1 ps after; timing ECO from -414.7 ps (TNS -46,520 ps) to -141.8 ps (TNS -479 ps), hold +1.2 ps, worst of SS, FF and TT; the cell ECO then took 30 hold buffers out and added 704 slew and 245 hold buffers. Run 29's final ECO on run 28's route repair database, own extraction: -25.3 ps (TNS -69.6 ps) at its start, -29.5 ps after its route and -11.8 ps (TNS -21.9 ps) after its Vt swaps, hold +2.2 ps at FF with the partitions' early derate. Run 30's flat ECO, same extraction: setup -11.8 ps as before it, hold +3.4 ps at FF; in its own flat sessions setup from -18.1 to +0.2 ps at SS (estimates) | runs 28 to 30, `2c27b3e`, `6115fec`, `5f14898` |
 | Top clock balance, phases and partitions | | before the timing ECO's pads, taps and partition pins from 860.5 to 1,009.8 ps of mean late arrival at SS; after its first round from 947.9 ps (median 964.4 ps); fabric registers 3.8 ps from phase A's mean in shift (run 21) | run 28 |
-| Top sign-off, every check | SIGNOFF PASS | `SIGNOFF FAIL`: 27 passed, electrical failed on its pending row alone (`--only electrical`: 25 of 25 pass), slack open (setup -9.1 ps at SS on 2 endpoints, hold met, +3.3 ps at FF); run 28: 26 passed, setup -22.6 ps on 8 endpoints | run 29, `6115fec` |
+| Top sign-off, every check | SIGNOFF PASS | `SIGNOFF OPEN`: 28 passed, slack open under its pending row (setup -9.1 ps at SS on 2 endpoints from input ports, hold met, +6.3 ps at FF); run 29: 27 passed, electrical failed on its pending row alone, setup -9.1 ps, hold +3.3 ps | run 30, `5f14898` |
 | Partition die | at most 25,862.4 um2 (goal from RTL freeze) | 25,862.35 um2 | run 13 |
 | Channels between partitions | at most 12 um | 11.988 um set | `flow/brivel_gpe/setup.tcl` |
 | Scan chains | at most 200 flops | partition 32 of 71 to 72; top 16 of 144 to 194 | runs 23 and 28 |
 | Flops per shift phase | balanced | 6,032 on `shift_a`, 5,170 on `shift_b` and `shift_c` | run 08 |
-| Top shift through the TAP, top BIST | every chain, every pipe | on run 29's final top with the final partition netlists: 208 chains, BIST of six pipes clean, with one defect, and with one defect read once after the pass with TCK stopped, pass (684 s) | `sim_top_netlist.py`, run 29 |
-| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | run 29: func and bist setup -18.1 ps at SS (3 endpoints into `u_pipe5`; run 28: -29.5 ps on 13), hold -5.3 ps at SS (1 endpoint) and -12.3 ps at FF (13 endpoints, from `u_pipe3/rsp_error` into `u_cmd_core.rsp_error_q[3]` the worst; run 28: -11.9 ps on 5); shift and capture met; no port path fails (estimates) | `flat_timing.tcl`, run 29 |
-| Top routing, antenna | clean | run 28: the cell ECO's route left 201 violations, and the route repair stage routed their 142 nets again to 0; run 29: the final ECO's route of 2,488 changed nets ended with 0 violations after four passes (2,040 s); sign-off routing passes on run 29 | runs 28 and 29, `3e1fc63`, `6115fec` |
-| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | on run 29's final top, all pass: hold buffers 9.9%, SLVT 16.5%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 29 |
+| Top shift through the TAP, top BIST | every chain, every pipe | on run 30's final top with the final partition netlists: 208 chains, BIST of six pipes clean, with one defect, and with one defect read once after the pass with TCK stopped, pass (920 s) | `sim_top_netlist.py`, run 30 |
+| Top flat timing and skew per domain and phase | no negative slack, at most 100 ps | run 30: func and bist setup -0.1 ps at SS on 1 endpoint, the port path from `pipe5_desc_data[27]` into `u_desc_slice5.entry0_q[27]` (run 29: -18.1 ps on 3 endpoints into `u_pipe5`; run 27: -9.2 ps), hold met at SS (+3.1 ps; run 29: -5.3 ps) and -9.7 ps at FF on 6 endpoints (from `u_pipe3/rsp_error` into `u_cmd_core.rsp_error_q[3]` the worst; run 29: -12.3 ps on 13); shift and capture met (estimates) | `flat_timing.tcl`, run 30 |
+| Top routing, antenna | clean | run 28: the cell ECO's route left 201 violations, and the route repair stage routed their 142 nets again to 0; run 29: the final ECO's route of 2,488 changed nets ended with 0 violations after four passes (2,040 s); sign-off routing passes on runs 29 and 30 | runs 28 to 30, `3e1fc63`, `6115fec`, `5f14898` |
+| Top hold buffers, SLVT, chains, channels | under 10%, at most 32%, at most 200 flops and balanced within 10%, at most 12 um | on run 30's final top, all pass: hold buffers 9.9%, SLVT 14.9%, 16 chains of 144 to 194, each phase balanced, 12.0 um | `check_final.tcl`, run 30 |
 | Coverage, lines and branches | at least 90% | partition 99.1% and 99.3% (frozen RTL, `97e0d39`); top 99.5% and 99.0% (610 of 613 lines, 312 of 315 branches) | `signoff run --only lock,design,bench,mutants,coverage`, CI dry run of `892b131` |
 | Mutants | 85% of 30, 70% of 20 | partition 90% and 100% (run 20); top 93% and 90% (28 of 30, 18 of 20; CI dry run of `892b131`); survivors analysed in the specification, section 14.3 | sign-off `mutants` |
 
@@ -200,6 +204,22 @@ Closed:
   and took core_clk's skew through the hierarchy from 271.1 to 225.2 ps
   at SS, the top's shift drop from 4.47% and 4.86% to 2.81% and 3.29%,
   and flat setup from -29.5 to -18.1 ps.
+- The flat ECO stage of the top (`flow/brivel_gpe/flat_eco.tcl`, run
+  30), after the final ECO: it times the final ECO's database flat
+  through `scripts/flat_timing.tcl`, with the partitions' own netlists and
+  parasitics, and changes cell flavours only. A partition that ends a
+  shift phase's spread over 95 ps takes faster clock pads, the top cells
+  of flat paths short of 5 ps take faster flavours, and L and SL cells
+  with 80 ps of flat setup room take R, except the drivers of partition
+  pins' nets. Flat sessions at SS and FF in each mode take back the swaps
+  that fail hold there, and a session against the views takes back those
+  that fail its hold, setup or slew, then stops the flow on any
+  electrical miss (`make top-flat-eco-check-bad` shows that check
+  failing on run 28's route repair database). On run 29's database it
+  took flat setup from -18.1 to -0.1 ps, shift_b's spread from 104.0 to
+  93.2 ps at SS, which meets the limit again, flat hold at SS from
+  -5.3 ps to met, and the top's shift drop to VDD 2.70% and VSS 3.16%,
+  below run 24's 3.06% and 3.27%.
 - The top's reset and BIST status repairs (`613cc3c`), each with a test
   that fails on the RTL before it: a transfer placed at the first `hclk`
   edge after a fabric reset (`fabric_release`), descriptor ready and
@@ -226,36 +246,36 @@ Closed:
   The channel item of `check_final.tcl` has no bad input yet.
 
 Open:
-- Top (run 29, final database of `6115fec`):
+- Top (run 30, final database of `5f14898`):
   - Setup at sign-off: -9.1 ps at SS in func and bist on 2 of 6,525
-    endpoints (16.5 ps in all), `pipe5_desc_data[27]` and `[22]` into
-    `u_desc_slice5.entry0_q`, whose cells the final ECO found all SL
+    endpoints (16.5 ps in all), from the input ports `pipe5_desc_data[27]`
+    and `[22]` into `u_desc_slice5.entry0_q`, whose cells are all SL
     already.
-  - Flat setup: -18.1 ps at SS on 3 endpoints from
-    `u_desc_slice5.read_pointer_q` into `u_pipe5` (run 27: -9.2 ps). The
-    register now launches 31.5 ps earlier, and the route made two repair
-    buffers on the path 21 ps slower; the final ECO's swaps read the
-    views' timing only, where these pins are not short.
-  - Hold in flat timing: -12.3 ps at FF on 13 endpoints and -5.3 ps at
-    SS on 1, from `u_pipe3/rsp_error` into `u_cmd_core.rsp_error_q[3]`
-    the worst, all on partition outputs, which sign-off meets because it
-    reads the partitions' clock-to-output from the views' late tables.
+  - Flat setup: -0.1 ps at SS on 1 endpoint, the port path from
+    `pipe5_desc_data[27]` into `u_desc_slice5.entry0_q[27]`, which
+    sign-off also reads short.
+  - Hold in flat timing: -9.7 ps at FF on 6 endpoints, from
+    `u_pipe3/rsp_error` into `u_cmd_core.rsp_error_q[3]` the worst, all
+    on partition outputs, which sign-off meets because it reads the
+    partitions' clock-to-output from the views' late tables. The flat
+    ECO's swaps to R took it from 13 endpoints at -12.3 ps; on the worst
+    path the top's three cells are all R now.
   - Clock skew through the hierarchy: core_clk 225.2 ps at SS in func
-    and 158.6 ps in shift, and shift_b 104.0 ps at SS (99.0 ps in run
-    28).
-  - The own shift IR run of the top: VDD 2.81% and VSS 3.29% against
-    2.0% (99.1 mW in shift), both worst at `wire17979` in the 8 um strip
-    between the die edge and `u_pipe0` (x 9.0 um, y 180 um), where the
-    final ECO spread 109 halfway buffers over y 138 to 201 um. Run 24 read
-    3.06% and 3.27%. The run needs about 18 GB and cannot share the
-    machine with a sign-off run's timing checks.
+    and 158.6 ps in shift. The spread runs from
+    `u_desc_slice3.read_pointer_q`, which the cell ECO clocks from its
+    leaf buffer's input, to the shift generator's falling-edge register.
+  - The own shift IR run of the top: VDD 2.70% and VSS 3.16% against
+    2.0% (97.5 mW in shift), both worst at `wire17979` in the 8 um strip
+    between the die edge and `u_pipe0` (x 9.0 um, y 180 um), among the
+    final ECO's spread halfway buffers. The run takes about 20 GB (run
+    30, beside a sign-off run).
   - Partition input pins take slews over the 320 ps limit of the kit's
-    cells: in the flow's extraction at SS, up to 1.16 ns before the final
-    ECO and, after it, 135 of 1,308 pins over 320 ps, the worst 0.805 ns
-    at `u_pipe0/cmd_data[2]` (the command nets, which run from
-    `u_cmd_core` to two partitions each). The views give those pins no
-    limit, so sign-off and the final ECO's check do not see them, and
-    flat timing does not check slew. Found by probe on run 29.
+    cells: in the flow's extraction at SS, 135 of 1,308 pins over 320 ps
+    on runs 29 and 30, the worst 0.805 ns at `u_pipe0/cmd_data[2]` (the
+    command nets, which run from `u_cmd_core` to two partitions each; up
+    to 1.16 ns before the final ECO). The views give those pins no limit,
+    so sign-off and the ECO stages' checks do not see them, and flat
+    timing does not check slew. Found by probe on run 29.
 - Found on run 27, before the RTL repairs:
   - The partition's timing views carry one table for each arc, from the
     latest path (write_timing_model as installed writes no early table),
@@ -307,8 +327,8 @@ Other targets:
 | `make views` | the partition's LEF and a Liberty view a corner |
 | `make check-final`, `make sim-netlist` | own checks of the final partition |
 | `make top-synth`, `make top-place` | the top's synthesis and placement |
-| `make top-cts`, `make top-final` | the top's clock trees, routing, route, timing and cell ECOs, route repair, final ECO and its check, final database and GDS |
-| `make top-final-check-bad` | the final ECO's check on the route repair's database, which must fail on slew |
+| `make top-cts`, `make top-final` | the top's clock trees, routing, route, timing and cell ECOs, route repair, final ECO and its check, flat ECO and its check, final database and GDS |
+| `make top-final-check-bad`, `make top-flat-eco-check-bad` | the final ECO's and the flat ECO's checks on the route repair's database, which must fail on slew |
 | `make top-image-final` | the final top's picture |
 | `make flat-timing`, `make ir-shift-top`, `make sim-netlist-top` | own checks of the final hierarchy (each with a `-bad` target) |
 | `make gds-merge-bad` | the top's GDS merge check on a partition GDS with one cell drawn twice |
