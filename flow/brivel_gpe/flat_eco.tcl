@@ -246,7 +246,6 @@ if {$eco_step in {pads plan verify}} {
 
   proc worst_slack {min_max} {
     set worst Inf
-    set count 0
     foreach end [find_timing_paths -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
       set worst [expr {min($worst, [get_property $end slack])}]
     }
@@ -278,9 +277,15 @@ if {$eco_step eq "pads"} {
   set clock_pins [sta::all_registers -clock_pins]
   set sram_masters [dict values $macro_roles]
   for {set round 0} {$round <= $flat_pad_rounds} {incr round} {
-    # Arrivals are there once the timing is updated
+    # Arrivals are there once the timing is updated. An arrival that
+    # clock_latencies cannot read would leave its register out of the
+    # spread, so it stops the step, as it fails flat_timing.tcl's check.
     sta::worst_slack_cmd max
+    set ::unparsed_tags {}
     set register_latency [lindex [clock_pin_latencies $clock_pins $sram_masters] 0]
+    if {[llength $::unparsed_tags]} {
+      error "flat_eco.tcl: [llength $::unparsed_tags] clock arrivals not understood, first '[lindex $::unparsed_tags 0]'"
+    }
     set changed 0
     foreach clock {shift_a shift_b shift_c} {
       lassign [spread [dict get $register_latency $clock]] skew earliest earliest_pin latest latest_pin
