@@ -86,7 +86,10 @@ latencies before the timing was updated; the plan met tap cells, first
 the top's and then the partitions', which have no Liberty; one run was
 stopped to add the check's bad-input run; and an edit of the script
 while the apply session read it broke that session. The sixth ran on the
-committed script from the export on. The stage ran as its make rule runs it, at eight threads for the export
+committed script from the export on. After the sign-off, ``2a5040a``
+made the pad step stop on clock arrivals that it cannot read; the stage
+ran again from that key and wrote the same lists and the same database,
+byte for byte, so the final stage kept its key. The stage ran as its make rule runs it, at eight threads for the export
 and apply sessions and one for each flat session, in about 14 minutes:
 export 61 s, pads 115 s, plan 151 s, the eight verify sessions four at a
 time in about 5.5 minutes, and apply 185 s.

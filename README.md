@@ -31,7 +31,8 @@ route, repairs slew, partition-input setup, late clock taps, bundled
 halfway buffers and spare hold buffers, routes the changed nets, and
 stops the flow if any pin is left over its slew or capacitance limit.
 Run 30 added a flat ECO stage after it (`flow/brivel_gpe/flat_eco.tcl`,
-flow of `5f14898`), which times the top flat, with the partitions' own
+flow of `5f14898`; the flow of `2a5040a` gives the same database byte
+for byte), which times the top flat, with the partitions' own
 netlists and parasitics, and changes cell flavours only: faster cells on
 flat paths short of setup, faster clock pads for a partition that ends a
 shift phase's spread, and R for cells with setup room, for the shift
